@@ -91,9 +91,10 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(STAMPS)/bank-plac
 
 bank-cts: $(BANK_RESULTS)/4_cts.odb
 
-$(eval $(call content_stamp,bank-cts,flow/iwt_bank/clock.tcl flow/common/post_cts.tcl flow/common/setup.tcl))
+include flow/iwt_bank/hold.mk
+$(eval $(call content_stamp,bank-cts,flow/iwt_bank/clock.tcl flow/common/post_cts.tcl flow/common/setup.tcl flow/iwt_bank/hold.mk))
 $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(STAMPS)/bank-cts.sha
-	$(BANK_ORFS) do-cts
+	$(BANK_ORFS) HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) do-cts
 
 # ---------------------------------------------------------------------------
 # Routing, fill and GDS
@@ -105,9 +106,9 @@ bank-final: $(BANK_RESULTS)/6_final.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds
 
 include flow/iwt_bank/route.mk
-$(eval $(call content_stamp,bank-grt,flow/common/routing.tcl flow/iwt_bank/route.mk))
+$(eval $(call content_stamp,bank-grt,flow/common/routing.tcl flow/iwt_bank/route.mk flow/iwt_bank/hold.mk))
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(STAMPS)/bank-grt.sha
-	$(BANK_ORFS) GLOBAL_ROUTE_ARGS='$(BANK_GLOBAL_ROUTE)' do-5_1_grt
+	$(BANK_ORFS) GLOBAL_ROUTE_ARGS='$(BANK_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) do-5_1_grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
 	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -109,14 +109,15 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 
-$(eval $(call content_stamp,top-cts,flow/iwt_top/clock.tcl flow/common/post_cts.tcl flow/common/setup.tcl))
+include flow/iwt_top/hold.mk
+$(eval $(call content_stamp,top-cts,flow/iwt_top/clock.tcl flow/common/post_cts.tcl flow/common/setup.tcl flow/iwt_top/hold.mk))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sha $(TOP_LIBS)
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) do-cts
 
 include flow/iwt_top/route.mk
-$(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/iwt_top/route.mk))
+$(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/iwt_top/route.mk flow/iwt_top/hold.mk))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
-	$(TOP_ORFS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' do-5_1_grt
+	$(TOP_ORFS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -3,7 +3,10 @@
 # ---------------------------------------------------------------------------
 
 # Global routing keeps a route that still overflows, so that the detailed
-# router can clear the last few hundred crossings, which it does at this
-# density. Any violation it leaves is reported by the sign-off's routing
-# and drc checks.
-BANK_GLOBAL_ROUTE := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# router can try to clear the last few hundred crossings. Any violation it
+# leaves is reported by the sign-off's routing and drc checks. Fifteen
+# rounds, not thirty: in run 11 the overflow moved between the ingress
+# corner and the column above the line SRAMs from round to round after the
+# first few, and each round of the incremental route after repair takes
+# minutes.
+BANK_GLOBAL_ROUTE := -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
