@@ -128,13 +128,13 @@ The order of commits follows these rules:
 --------------------------
 
 A device-bias write into a slice with no other traffic has ``cmt_valid`` high
-12 cycles after the cycle in which its ``d2h_valid`` is high. The limit is 14
+13 cycles after the cycle in which its ``d2h_valid`` is high. The limit is 14
 cycles. With ``cmt_ready`` high, device-bias writes to consecutive lines
 spread over three or more queues commit at one per cycle. The writes of one
-queue alone commit at about half a line per cycle, and of two queues at about
-0.94 per cycle, because the order unit refills a queue's successor from a
-register file after each pair of grants (Kunzite-IWT Write-Ordering Slice:
-Datasheet, section 6.2). Writes to host-bias pages are limited by the tracker
+queue alone commit at less than half a line per cycle, because the order unit
+never grants one queue in two consecutive cycles and refills a queue's
+successor from a register file (Kunzite-IWT Write-Ordering Slice: Datasheet,
+section 6.2). Writes to host-bias pages are limited by the tracker
 entries that wait for snoop responses: with a response 200 cycles after each
 request, a slice of ``4 x TRACKER_ENTRIES`` entries sustains about
 ``4 x TRACKER_ENTRIES / 215`` writes per cycle, at most one.

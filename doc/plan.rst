@@ -134,19 +134,21 @@ Edge  Level Register loaded
 4     bank  stage B1; bias SRAM read; line match over the live entries in this cycle
 5     bank  entry state, last-writer bits, line, byte-enable and tag SRAM write; ``ord_ready``
 6     top   ready event registered in the order unit
-7     top   grant registers (``ord_grant``)
-8     bank  grant registered; data, byte-enable and tag SRAM read address presented
-9     bank  SRAM read
-10    bank  ``ret_`` registers
-11    top   return registered in the commit unit
-12    top   commit port registers, ``cmt_valid`` high in the following cycle
+7     top   pick registers, one candidate queue for each bank
+8     top   grant registers (``ord_grant``)
+9     bank  grant registered; data, byte-enable and tag SRAM read address presented
+10    bank  SRAM read
+11    bank  ``ret_`` registers
+12    top   return registered in the commit unit
+13    top   commit port registers, ``cmt_valid`` high in the following cycle
 ===== ===== ===================================================================================
 
 The latency from the cycle in which ``d2h_valid`` is high to the cycle in which
-``cmt_valid`` is high is therefore 12 cycles, against the limit of 14 cycles in
+``cmt_valid`` is high is therefore 13 cycles, against the limit of 14 cycles in
 the Statement of Work, section Fixed latencies. Every path that crosses a
-partition boundary starts and ends at a register, so the two spare cycles stay
-free for repeater stages that the floorplan may still need.
+partition boundary starts and ends at a register. The pick stage at edge 7
+took one of the two spare cycles, because the order unit's grant loop did not
+fit one cycle once the unit was spread for routing (section 6.2).
 
 4.2 Bank SRAM cycles
 --------------------
@@ -362,25 +364,34 @@ head's link row, unless the new head is the tail. The row is read at the edge
 after the grant, and the successor register is loaded from it one edge later.
 A grant in the cycle in which that row is still on its way moves the
 arriving row into the head. A grant that needs a read waits in the cycle in
-which the arriving row starts its own read. A queue can therefore be granted
-in two consecutive cycles, and a single long queue alone sustains about half
-a line per cycle, so the rate of one line per cycle needs writes spread over
-two or more queues, as a DMA stream spreads them.
+which the arriving row starts its own read.
 
 The order unit keeps a ready bit for every node, because events arrive for
 nodes further down a queue than its head and successor.
 
-Each cycle the order unit grants at most one queue head, chosen round-robin
-among queues whose head was ready at the previous edge. A head made ready
-by an event in the same cycle is granted only when no such head can be,
-lowest bank first, which keeps the event compare off the round-robin path.
-A grant is made when:
+A grant takes two cycles. In the first, each bank has a round-robin picker
+over the queues whose head lies in that bank and was ready at the previous
+edge or is named by an event in this cycle. The queues picked at the
+previous edge are left out, and each picker loads its choice, the queue and
+its head node, into a candidate register. In the second cycle one candidate
+is granted, taken in turn from the bank after the last grant, when:
 
-- the head's bank received no allocation at the previous edge (section 4.2);
+- its bank received no allocation at the previous edge (section 4.2);
+- it needs no link read while a chain read is due at the next edge;
 - the commit buffer has a free credit; there are eight credits, one for each
   of the seven buffer entries and the commit port register, and a credit
   returns when a line leaves the commit port;
 - no bias flip is between its broadcast and the last bank's ``flp_done``.
+
+A candidate's head cannot change before the grant, because only a grant
+moves a valid head. A queue granted in one cycle was a candidate and is not
+picked in that cycle, so it is never granted in two consecutive cycles, and
+a single long queue alone sustains at most half a line per cycle. The rate
+of one line per cycle needs writes spread over two or more queues, as a DMA
+stream spreads them. An allocation that blocks a candidate blocks only its
+own bank, so another bank's candidate can take the cycle. The pick has no
+path from the grant of its own cycle, and the grant none from the pick,
+which splits the loop that runs through the queue registers.
 
 Ready events from the banks set a ready bit for the node. At a flip broadcast
 every ready bit is cleared, and events from a bank are ignored up to and
@@ -440,6 +451,13 @@ synchronous, so the ``clk``-domain status, counters and flip state are read
 directly. A flip command is a one-cycle ``cfg_clk`` pulse, which the
 sequencer detects on its rising edge, so it starts exactly once, and a
 ``cfg_rst_n`` never starts one. A counter clear is passed the same way.
+
+``SNOOP_ALL`` reaches the banks through one ``clk`` register on the way,
+since the configuration block sits at the south end of the channel and the
+north banks are about 200 um away. Synthesis keeps one copy of it, which is
+placed between the block and the banks. A write to ``CTRL`` therefore
+reaches the banks one ``clk`` cycle after the ``cfg_clk`` edge that stores
+it.
 
 7. Memories
 ===========
@@ -508,9 +526,9 @@ Statement of Work, section Throughput.
 8.4 Latency
 -----------
 
-The device-bias latency of section 4.1 is 12 cycles against a limit of 14.
-The two spare cycles are kept for repeater stages on the spine, which carries
-the 512-bit line twice.
+The device-bias latency of section 4.1 is 13 cycles against a limit of 14.
+The spare cycle is kept for a repeater stage on the spine, which carries the
+512-bit line twice.
 
 9. Protocol Models
 ==================

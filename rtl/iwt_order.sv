@@ -103,16 +103,26 @@ module iwt_order
   logic                          write_enable;
   logic [NODE_W-1:0]             write_tail;
 
+  // Pick, one candidate queue per bank
+  logic [QUEUES-1:0]             pick_request [BANKS];
+  logic [QUEUES-1:0]             pick_onehot [BANKS];
+  logic [QUEUES-1:0]             rotate_mask [BANKS];
+  logic [QUEUES-1:0]             rotate_next [BANKS];
+  logic [QUEUE_W-1:0]            pick_queue [BANKS];
+  logic [NODE_W-1:0]             pick_node [BANKS];
+  logic [QUEUES-1:0]             candidate_any;
+  logic [BANKS-1:0]              candidate_valid;
+  logic [QUEUES-1:0]             candidate_onehot [BANKS];
+  logic [QUEUE_W-1:0]            candidate_queue [BANKS];
+  logic [NODE_W-1:0]             candidate_node [BANKS];
+
   // Grant
   logic                          credit_ok;
   logic                          grant_allowed;
-  logic [QUEUES-1:0]             grantable;
-  logic [QUEUES-1:0]             ready_request;
-  logic [QUEUES-1:0]             ready_onehot;
-  logic [QUEUES-1:0]             event_onehot;
-  logic                          event_any;
-  logic [QUEUES-1:0]             rotate_mask;
-  logic [QUEUES-1:0]             rotate_next;
+  logic [QUEUES-1:0]             needs_read;
+  logic [BANKS-1:0]              eligible;
+  logic [BANK_W-1:0]             bank_pointer;
+  logic [BANKS-1:0]              grant_bank;
   logic [QUEUES-1:0]             grant_onehot;
   logic                          grant_fire;
   logic [QUEUE_W-1:0]            grant_queue;
@@ -289,10 +299,7 @@ module iwt_order
   assign link_ready = node_ready[link_node[NODE_W-1 -: BANK_W]][link_node[ENTRY_W-1:0]]
                    || event_hit(event_valid, ready_entry_r, link_node);
 
-  // ==========================================================================
-  // Grant
-  // ==========================================================================
-
+  // Queues named by this cycle's enqueue and link read
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       queue_enqueue[queue] = enq_valid && enq_queue == QUEUE_W'(queue);
@@ -300,88 +307,160 @@ module iwt_order
     end
   end
 
-  // A line that leaves the commit port in this cycle returns its credit now
-  assign credit_ok     = lines_in_flight < 4'(COMMIT_ENTRIES) || pop_valid;
-  assign grant_allowed = credit_ok && !flip_window;
+  // ==========================================================================
+  // Pick
+  // ==========================================================================
 
-  // A head is skipped when its bank took an allocation at the last edge,
-  // because the bank's buffer read would meet that write. While a chain read
-  // is due at the next edge, a grant that needs a read of its own waits.
+  // Every bank has a round-robin picker over the queues whose head lies in
+  // that bank and is ready, or is named by an event of this cycle. The four
+  // queues picked at the last edge are left out, so a queue that is granted
+  // now is never picked on its old state.
   always_comb begin
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      grantable[queue] = head_valid[queue]
-                      && !alloc_valid[head_node[queue][NODE_W-1 -: BANK_W]]
-                      && !(chain_pending && succ_valid[queue] && !succ_last[queue]);
+    candidate_any = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      candidate_any = candidate_any | (candidate_onehot[bank] & {QUEUES{candidate_valid[bank]}});
     end
   end
 
-  // Heads ready at the last edge are granted round robin, from the queue
-  // after the last such grant. The bits above the pick are the next mask.
   always_comb begin
-    logic [QUEUES-1:0] masked;
-    logic [QUEUES-1:0] masked_above;
-    logic [QUEUES-1:0] ready_above;
-    ready_request = grantable & head_ready;
-    masked        = ready_request & rotate_mask;
-    masked_above  = above_lowest(masked);
-    ready_above   = above_lowest(ready_request);
-    if (|masked) begin
-      ready_onehot = masked & ~masked_above;
-      rotate_next  = masked_above;
-    end
-    else begin
-      ready_onehot = ready_request & ~ready_above;
-      rotate_next  = ready_above;
-    end
-  end
-
-  // A head made ready by an event of this cycle is granted only when no
-  // head was ready before, which keeps the event compare out of the round
-  // robin. The lowest bank with a match wins.
-  always_comb begin
-    event_onehot = '0;
-    event_any    = 1'b0;
-    for (int bank = BANKS - 1; bank >= 0; bank--) begin
-      if (|(event_match[bank] & grantable)) begin
-        event_onehot = event_match[bank] & grantable;
-        event_any    = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [QUEUES-1:0] masked;
+      logic [QUEUES-1:0] masked_above;
+      logic [QUEUES-1:0] request_above;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        pick_request[bank][queue] = head_valid[queue]
+                                 && (head_ready[queue] || head_hit[queue])
+                                 && head_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank)
+                                 && !candidate_any[queue];
       end
-    end
-  end
-
-  // The credit and flip conditions apply after the pick, off its path
-  assign grant_onehot = (|ready_request ? ready_onehot : event_onehot) & {QUEUES{grant_allowed}};
-  assign grant_fire   = (|ready_request || event_any) && grant_allowed;
-
-  always_comb begin
-    grant_queue        = '0;
-    grant_head         = '0;
-    grant_succ         = '0;
-    grant_read         = 1'b0;
-    grant_arrive       = 1'b0;
-    grant_head_pending = 1'b0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      grant_queue        = grant_queue | (QUEUE_W'(queue) & {QUEUE_W{grant_onehot[queue]}});
-      grant_head         = grant_head | (head_node[queue] & {NODE_W{grant_onehot[queue]}});
-      grant_succ         = grant_succ | (succ_node[queue] & {NODE_W{grant_onehot[queue]}});
-      grant_read         = grant_read | (grant_onehot[queue] && succ_valid[queue] && !succ_last[queue]);
-      grant_arrive       = grant_arrive | (grant_onehot[queue] && queue_arrive[queue]);
-      grant_head_pending = grant_head_pending | (grant_onehot[queue] && succ_pending[queue] && !queue_arrive[queue]);
+      masked        = pick_request[bank] & rotate_mask[bank];
+      masked_above  = above_lowest(masked);
+      request_above = above_lowest(pick_request[bank]);
+      if (|masked) begin
+        pick_onehot[bank] = masked & ~masked_above;
+        rotate_next[bank] = masked_above;
+      end
+      else begin
+        pick_onehot[bank] = pick_request[bank] & ~request_above;
+        rotate_next[bank] = request_above;
+      end
+      pick_queue[bank] = '0;
+      pick_node[bank]  = '0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        pick_queue[bank] = pick_queue[bank] | (QUEUE_W'(queue) & {QUEUE_W{pick_onehot[bank][queue]}});
+        pick_node[bank]  = pick_node[bank] | (head_node[queue] & {NODE_W{pick_onehot[bank][queue]}});
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      rotate_mask     <= '0;
+      candidate_valid <= '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rotate_mask[bank] <= '0;
+      end
+    end
+    else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        candidate_valid[bank] <= |pick_request[bank];
+        if (|pick_request[bank]) begin
+          rotate_mask[bank] <= rotate_next[bank];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      candidate_onehot[bank] <= pick_onehot[bank];
+      candidate_queue[bank]  <= pick_queue[bank];
+      candidate_node[bank]   <= pick_node[bank];
+    end
+  end
+
+  // ==========================================================================
+  // Grant
+  // ==========================================================================
+
+  // A line that leaves the commit port in this cycle returns its credit now
+  assign credit_ok     = lines_in_flight < 4'(COMMIT_ENTRIES) || pop_valid;
+  assign grant_allowed = credit_ok && !flip_window;
+
+  // A candidate waits when its bank took an allocation at the last edge,
+  // because the bank's buffer read would meet that write. While a chain read
+  // is due at the next edge, a candidate that needs a read of its own waits.
+  assign needs_read = succ_valid & ~succ_last;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      eligible[bank] = candidate_valid[bank]
+                    && !alloc_valid[bank]
+                    && !(chain_pending && |(candidate_onehot[bank] & needs_read));
+    end
+  end
+
+  // The banks' candidates take turns, from the bank after the last grant
+  always_comb begin
+    logic [BANK_W-1:0] bank;
+    logic              found;
+    grant_bank = '0;
+    found      = 1'b0;
+    for (int offset = 0; offset < BANKS; offset++) begin
+      bank = bank_pointer + BANK_W'(offset);
+      if (!found && eligible[bank]) begin
+        grant_bank[bank] = grant_allowed;
+        found            = 1'b1;
+      end
+    end
+  end
+
+  assign grant_fire = |grant_bank;
+
+  always_comb begin
+    grant_onehot = '0;
+    grant_queue  = '0;
+    grant_head   = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      grant_onehot = grant_onehot | (candidate_onehot[bank] & {QUEUES{grant_bank[bank]}});
+      grant_queue  = grant_queue | (candidate_queue[bank] & {QUEUE_W{grant_bank[bank]}});
+      grant_head   = grant_head | (candidate_node[bank] & {NODE_W{grant_bank[bank]}});
+    end
+  end
+
+  always_comb begin
+    grant_succ         = '0;
+    grant_read         = 1'b0;
+    grant_arrive       = 1'b0;
+    grant_head_pending = 1'b0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      grant_succ         = grant_succ | (succ_node[queue] & {NODE_W{grant_onehot[queue]}});
+      grant_read         = grant_read | (grant_onehot[queue] && needs_read[queue]);
+      grant_arrive       = grant_arrive | (grant_onehot[queue] && queue_arrive[queue]);
+      grant_head_pending = grant_head_pending | (grant_onehot[queue] && succ_pending[queue] && !queue_arrive[queue]);
+    end
+  end
+
+  // A candidate's head stays in place until its queue is granted
+  always_ff @(posedge clk) begin
+    if (core_rst_n && grant_fire) begin
+      assert (head_valid[grant_queue] && head_node[grant_queue] == grant_head);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bank_pointer    <= '0;
       ord_grant_valid <= '0;
       grant_valid     <= 1'b0;
     end
     else begin
-      if (|ready_request && grant_allowed) begin
-        rotate_mask <= rotate_next;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (grant_bank[bank]) begin
+          bank_pointer <= BANK_W'(bank + 1);
+        end
       end
       for (int bank = 0; bank < BANKS; bank++) begin
-        ord_grant_valid[bank] <= grant_fire && grant_head[NODE_W-1 -: BANK_W] == BANK_W'(bank);
+        ord_grant_valid[bank] <= grant_bank[bank];
       end
       grant_valid <= grant_fire;
     end

@@ -137,6 +137,7 @@ module iwt_top
 
   // Configuration and counters
   logic                           ctrl_snoop_all;
+  (* keep *) logic [BANKS-1:0]    bank_snoop_all;
   logic                           flip_req;
   logic [PAGE_W-1:0]              flip_page;
   logic                           flip_device;
@@ -167,6 +168,18 @@ module iwt_top
   // ==========================================================================
   // Bank status registers
   // ==========================================================================
+
+  // The snoop-all bit crosses from the configuration block at the south end
+  // of the channel to every bank, so it takes one register on the way. It
+  // changes only by a register write, so the extra cycle is harmless.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bank_snoop_all <= '0;
+    end
+    else begin
+      bank_snoop_all <= {BANKS{ctrl_snoop_all}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -408,7 +421,7 @@ module iwt_top
     .flp_refused       (bank_flp_refused[0]),
     .err_stray_snoop   (bank_stray_snoop[0]),
     .cfg_bank_id       (BANK_W'(0)),
-    .cfg_snoop_all     (ctrl_snoop_all),
+    .cfg_snoop_all     (bank_snoop_all[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in),
     .scan_out          (bank_scan_out[0])
@@ -451,7 +464,7 @@ module iwt_top
     .flp_refused       (bank_flp_refused[1]),
     .err_stray_snoop   (bank_stray_snoop[1]),
     .cfg_bank_id       (BANK_W'(1)),
-    .cfg_snoop_all     (ctrl_snoop_all),
+    .cfg_snoop_all     (bank_snoop_all[1]),
     .scan_en           (scan_en),
     .scan_in           (bank_scan_out[0]),
     .scan_out          (bank_scan_out[1])
@@ -494,7 +507,7 @@ module iwt_top
     .flp_refused       (bank_flp_refused[2]),
     .err_stray_snoop   (bank_stray_snoop[2]),
     .cfg_bank_id       (BANK_W'(2)),
-    .cfg_snoop_all     (ctrl_snoop_all),
+    .cfg_snoop_all     (bank_snoop_all[2]),
     .scan_en           (scan_en),
     .scan_in           (bank_scan_out[1]),
     .scan_out          (bank_scan_out[2])
@@ -537,7 +550,7 @@ module iwt_top
     .flp_refused       (bank_flp_refused[3]),
     .err_stray_snoop   (bank_stray_snoop[3]),
     .cfg_bank_id       (BANK_W'(3)),
-    .cfg_snoop_all     (ctrl_snoop_all),
+    .cfg_snoop_all     (bank_snoop_all[3]),
     .scan_en           (scan_en),
     .scan_in           (bank_scan_out[2]),
     .scan_out          (bank_scan_out[3])
