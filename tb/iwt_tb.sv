@@ -550,6 +550,7 @@ module iwt_tb;
   int     snoop_delay_max       = 20;
   bit     snoop_hold            = 1'b0;
   int     snoop_initial_credits = 32;
+  longint reset_credit_mask     = 0;
   int     credit_backlog        = 0;
   int     slice_snoop_credits   = 0;
   longint snoop_request_total   = 0;
@@ -664,10 +665,14 @@ module iwt_tb;
   int     core_reset_left = 16;
   int     cfg_reset_left  = 8;
   bit     reset_noise     = 1'b0;
+  longint next_high_run   = 0;
 
   // Commit backpressure
   int     ready_pct       = 100;
   bit     ready_hold_low  = 1'b0;
+  longint ready_low_from  = 0;
+  longint ready_low_until = 0;
+  int     ready_period    = 0;
 
   // Reset and phase as seen at the last rising edge
   bit     phase_seen      = 1'b0;
@@ -786,6 +791,7 @@ module iwt_tb;
     end else begin
       next_rst_n = 1'b1;
     end
+    next_high_run = next_rst_n ? next_high_run + 1 : 0;
   endfunction
 
   function automatic void plan_sender();
@@ -843,8 +849,11 @@ module iwt_tb;
       return;
     end
 
-    // Request credits
-    if (credit_backlog > 0 && (snoop_credit_limit < 0 || slice_snoop_credits < snoop_credit_limit)) begin
+    // Request credits. Pulses set by a test for the first cycles after rst_n
+    // rises come first, bit 0 standing for the first cycle with rst_n high.
+    if (next_high_run <= 64 && reset_credit_mask[next_high_run - 1]) begin
+      next_snp_req_credit = 1'b1;
+    end else if (credit_backlog > 0 && (snoop_credit_limit < 0 || slice_snoop_credits < snoop_credit_limit)) begin
       next_snp_req_credit = 1'b1;
       credit_backlog--;
     end
@@ -874,8 +883,10 @@ module iwt_tb;
   endfunction
 
   function automatic void plan_ready();
-    if (ready_hold_low)
+    if (ready_hold_low || (cycle + 1 >= ready_low_from && cycle + 1 < ready_low_until))
       next_cmt_ready = 1'b0;
+    else if (ready_period > 0)
+      next_cmt_ready = ((cycle + 1) % ready_period == 0);
     else if (ready_pct >= 100)
       next_cmt_ready = 1'b1;
     else

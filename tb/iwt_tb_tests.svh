@@ -569,6 +569,160 @@
       end
     endtask
 
+    // Cycles from a FLIP_CMD write started with phase_seen low to its
+    // acceptance, measured at the first such write
+    static int flip_command_delay = -1;
+
+    // Offsets reached, by ready pattern
+    static bit flip_offset_seen [5][28];
+    static int flip_sweep_late;
+    static int flip_sweep_early;
+
+    static task timed_flip_command(logic [33:0] page, bit to_device);
+      longint called;
+      while (phase_seen)
+        @(negedge clk);
+      called           = cycle;
+      axi_flip_page    = page;
+      axi_flip_to_host = !to_device;
+      axi_flip_mark    = 1'b1;
+      expect_write(REG_FLIP_CMD, 32'(to_device), OKAY, "FLIP_CMD");
+      axi_flip_mark    = 1'b0;
+      if (flip_command_delay < 0)
+        flip_command_delay = int'(flip_start[page] - called);
+    endtask
+
+    // A stream of device-bias writes to the page and to another page runs
+    // through one to three queues, and the page is flipped to host bias
+    // offset cycles after write W of the stream was sent. Ready patterns:
+    // 0 high, 1 random, 2 commit path full until just after W, 3 low for 60
+    // cycles from the flip, 4 one transfer every 12 cycles from the flip,
+    // so that STATUS is read between the commits of the lines in flight.
+    // Whatever its grant time, a write to the page that commits after the
+    // flip was seen complete must have snooped after the flip started.
+    static task flip_across_grants(logic [33:0] page, logic [33:0] other, int pattern, int offset, int queues);
+      int          stream_length = 20;
+      int          write_index   = 10;
+      int          fillers       = (pattern == 2) ? 10 : 0;
+      int          first;
+      int          write;
+      int          slot;
+      int          log_start;
+      int          actual;
+      bit          snooped;
+      longint      call;
+      longint      planned;
+      longint      send_base;
+      longint      flip_cycle;
+
+      drain(1000);
+      ready_pct = 100;
+      expect_write(REG_FLIP_PAGE_LO, page[31:0], OKAY, "FLIP_PAGE_LO");
+      expect_write(REG_FLIP_PAGE_HI, 32'(page[33:32]), OKAY, "FLIP_PAGE_HI");
+      timed_flip_command(page, 1'b1);
+      finish_flip(page, 1'b1, 1'b0, 1000);
+
+      // The FLIP_CMD write starts at call, with phase_seen low
+      call      = cycle + 60 + longint'(phase_seen);
+      planned   = call + flip_command_delay - offset;
+      send_base = planned - write_index;
+      first     = next_id;
+      write     = first + fillers + write_index;
+      log_start = request_log_addr.size();
+
+      case (pattern)
+        1: ready_pct = 50;
+        2: begin
+          ready_low_from  = cycle + 1;
+          ready_low_until = planned + 8;
+        end
+        3: begin
+          ready_low_from  = call + flip_command_delay;
+          ready_low_until = call + flip_command_delay + 60;
+        end
+        default: ;
+      endcase
+      for (int index = 0; index < fillers; index++)
+        send(line_of(other, 32 + index), 6'(16 + index), random_byte_enables(), send_base - 14 + index);
+      for (int index = 0; index < stream_length; index++)
+        send((index % 2 == 0) ? line_of(page, index) : line_of(other, index), 6'(8 + index % queues),
+             random_byte_enables(), send_base + index);
+
+      while (cycle < call)
+        @(negedge clk);
+      if (pattern == 4)
+        ready_period = 12;
+      timed_flip_command(page, 1'b0);
+      flip_cycle = flip_start[page];
+      finish_flip(page, 1'b0, 1'b0, 3000);
+      ready_pct    = 100;
+      ready_period = 0;
+      drain(1500);
+      ready_low_until = 0;
+
+      // Writes to the page committed after the completion was seen
+      for (int id = first; id < next_id; id++) begin
+        slot = id % RECORDS;
+        if (page_of(record_addr[slot]) != page)
+          continue;
+        if (record_commit[slot] <= flip_done[page]) begin
+          flip_sweep_early++;
+          continue;
+        end
+        flip_sweep_late++;
+        snooped = 1'b0;
+        for (int entry = log_start; entry < request_log_addr.size(); entry++)
+          if (request_log_addr[entry] == record_addr[slot] && request_log_cycle[entry] > flip_cycle
+              && request_log_cycle[entry] < record_commit[slot])
+            snooped = 1'b1;
+        if (!snooped)
+          fail($sformatf("write tag %h to line %h (accepted in cycle %0d) committed in cycle %0d without a snoop request after the flip to host of cycle %0d, seen complete in cycle %0d",
+                         record_tag[slot], record_addr[slot], record_accept[slot], record_commit[slot],
+                         flip_cycle, flip_done[page]));
+      end
+
+      actual = int'(flip_cycle - record_accept[write % RECORDS]);
+      if (page_of(record_addr[write % RECORDS]) == page && actual >= -4 && actual < 24)
+        flip_offset_seen[pattern][actual + 4] = 1'b1;
+    endtask
+
+    static task flip_sweep(logic [33:0] first_page, logic [33:0] other);
+      int rounds = 0;
+      int missing;
+      flip_sweep_late  = 0;
+      flip_sweep_early = 0;
+      snoop_hold      = 1'b0;
+      snoop_delay_min = 5;
+      snoop_delay_max = 20;
+      flip_page(other, 1'b1);
+      for (int pattern = 0; pattern < 5; pattern++)
+        for (int offset = 0; offset < 28; offset++)
+          flip_offset_seen[pattern][offset] = 1'b0;
+
+      // A second pass repeats any offset that the first one missed
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int pattern = 0; pattern < 5; pattern++) begin
+          for (int offset = 0; offset < 28; offset++) begin
+            if (flip_offset_seen[pattern][offset])
+              continue;
+            flip_across_grants(first_page + 34'(offset % 4), other, pattern, offset - 4, 1 + (offset + pattern) % 3);
+            rounds++;
+          end
+        end
+      end
+
+      missing = 0;
+      for (int pattern = 0; pattern < 5; pattern++)
+        for (int offset = 0; offset < 28; offset++)
+          if (!flip_offset_seen[pattern][offset]) begin
+            missing++;
+            fail($sformatf("bench: no flip started %0d cycles after its write with ready pattern %0d",
+                           offset - 4, pattern));
+          end
+      $display("flip sweep: %0d flips to host, offsets -4 to 23 under 5 ready patterns, %0d missed; writes to the page committed %0d before and %0d after the completion was seen",
+               rounds, missing, flip_sweep_early, flip_sweep_late);
+    endtask
+
     static task test_flip();
       logic [33:0] first  = 34'h3_0f0f_0f00;
       logic [33:0] second = first + 34'd1;
@@ -578,7 +732,7 @@
       int          held_first;
       int          held_last;
       int          requests_before;
-      cycle_limit = 40000;
+      cycle_limit = 80000;
       reset_slice();
       make_device_pages(first, 4);
       snoop_delay_min = 30;
@@ -717,6 +871,9 @@
       release_while_starved(2'd0, 31, 34'h1_2468_ac70, 34'h1_2468_ac80, 34'h1_2468_acf0);
       release_while_starved(2'd1, 12, 34'h1_2468_ac71, 34'h1_2468_ac84, 34'h1_2468_acf0);
       release_while_starved(2'd3, 50, 34'h1_2468_ac72, 34'h1_2468_ac88, 34'h1_2468_acf0);
+
+      // Flips to host swept across the grants of a device-bias stream
+      flip_sweep(34'h2_5a5a_5a90, 34'h2_5a5a_5a98);
       check_error_counters("flip before reset");
 
       // Flip writes in reset and during the bias cache clear
@@ -783,12 +940,50 @@
     // resets: each reset alone in mid-traffic
     // =======================================================================
 
+    // rst_n alone, after which the host gives exactly the request credits of
+    // the mask, bit N a pulse in the Nth cycle after the first one with rst_n
+    // high, and then one back for each request. Every host-bias write must
+    // commit on them.
+    static task credits_after_reset(longint mask, int low_cycles, bit noise, bit traffic, logic [33:0] page);
+      longint requests_before;
+      longint accepted_before;
+      longint committed_before;
+      snoop_initial_credits = 0;
+      reset_credit_mask     = mask;
+      reset_noise           = noise;
+      if (traffic) begin
+        generator      = GEN_POOL;
+        generator_left = -1;
+        wait_cycles(200);
+      end
+      core_reset(low_cycles);
+      reset_noise      = 1'b0;
+      requests_before  = snoop_request_total;
+      accepted_before  = accept_total;
+      committed_before = commit_total;
+      wait_core_ready();
+      if (traffic) begin
+        wait_cycles(300);
+        stop_generator();
+      end
+
+      // Every page is host bias again
+      for (int index = 0; index < 24; index++)
+        send(line_of(page, index), 6'(index % 8), random_byte_enables());
+      drain(4000);
+      $display("credits after rst_n: pulses %b, %0d writes accepted, %0d committed, %0d snoop requests",
+               mask[15:0], accept_total - accepted_before, commit_total - committed_before,
+               snoop_request_total - requests_before);
+      reset_credit_mask     = 0;
+      snoop_initial_credits = 32;
+    endtask
+
     static task test_resets();
       logic [31:0] page_low;
       logic [31:0] page_high;
       longint      start;
       longint      requests_before;
-      cycle_limit = 16000;
+      cycle_limit = 26000;
       reset_slice();
       make_device_pages(34'h700, 4);
       fill_pool(34'h700, 8);
@@ -842,8 +1037,22 @@
       reset_noise           = 1'b0;
       wait_cycles(300);
 
-      // A counted error that cfg_rst_n must keep
+      // Request credits only from pulses just after rst_n rises
       stop_generator();
+      drain(3000);
+      snoop_delay_min = 5;
+      snoop_delay_max = 20;
+      credits_after_reset(64'h1,  12, 1'b0, 1'b0, 34'h7a0);
+      credits_after_reset(64'h2,  12, 1'b1, 1'b0, 34'h7a1);
+      credits_after_reset(64'h3,  30, 1'b1, 1'b0, 34'h7a2);
+      credits_after_reset(64'h6,  30, 1'b0, 1'b0, 34'h7a3);
+      credits_after_reset(64'hff, 12, 1'b1, 1'b0, 34'h7a4);
+      credits_after_reset(64'h1,  20, 1'b1, 1'b1, 34'h7a5);
+      credits_after_reset(64'h3,  20, 1'b1, 1'b1, 34'h7a6);
+      snoop_delay_min = 20;
+      snoop_delay_max = 80;
+
+      // A counted error that cfg_rst_n must keep
       drain(2000);
       stray_ids.push_back(8'h3f);
       wait_cycles(4);
@@ -1155,6 +1364,174 @@
       drain(400);
     endtask
 
+    // Planned send cycle met
+    static function void check_sent_at(int id, longint planned, string what);
+      if (record_accept[id % RECORDS] != planned)
+        fail($sformatf("bench: %s sent in cycle %0d, planned for cycle %0d", what, record_accept[id % RECORDS],
+                       planned));
+    endfunction
+
+    // Eleven queues each receive A, then B after gap_ab idle cycles and C
+    // after gap_bc more, for gap_bc 0 to 10. Every A waits for a held snoop,
+    // or for a commit credit while cmt_ready is low and fillers hold all
+    // eight, so B and C are enqueued behind a head that cannot be granted.
+    // The banks of A, B and C vary with the gaps.
+    static task blocked_head_batch(bit by_snoop, int gap_ab, int queue_base, logic [33:0] host_page,
+                                   logic [33:0] page_a, logic [33:0] page_b, logic [33:0] page_c,
+                                   logic [33:0] filler_page);
+      int          first;
+      int          request;
+      int          log_start;
+      longint      start;
+      longint      head_sent [11];
+      logic [5:0]  queue_number;
+      logic [39:0] head_line [11];
+
+      drain(1000);
+      log_start = request_log_addr.size();
+      if (by_snoop) begin
+        snoop_hold = 1'b1;
+      end else begin
+        ready_hold_low = 1'b1;
+        for (int index = 0; index < 10; index++)
+          send(line_of(filler_page, index), 6'(48 + index), random_byte_enables());
+        while (send_fifo.size() != 0)
+          @(negedge clk);
+        wait_cycles(30);
+      end
+
+      first = next_id;
+      start = cycle + 4;
+      for (int gap_bc = 0; gap_bc <= 10; gap_bc++) begin
+        queue_number      = 6'((queue_base + gap_bc) % 48);
+        head_line[gap_bc] = bank_line(by_snoop ? host_page : page_a, 2'(gap_bc), gap_bc);
+        head_sent[gap_bc] = start;
+        send(head_line[gap_bc], queue_number, random_byte_enables(), start);
+        send(bank_line(page_b, 2'(gap_ab + gap_bc), gap_bc), queue_number, random_byte_enables(),
+             start + 1 + gap_ab);
+        send(bank_line(page_c, 2'(gap_ab), gap_bc), queue_number, random_byte_enables(),
+             start + 2 + gap_ab + gap_bc);
+        start += 14 + gap_ab;
+      end
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      wait_cycles(20);
+
+      // Heads become grantable in a shuffled order
+      if (by_snoop) begin
+        for (int gap_bc = 0; gap_bc <= 10; gap_bc++) begin
+          wait_request(head_line[gap_bc], 1, request, 500, log_start);
+          if (request >= 0)
+            release_snoop(request, cycle + 1 + 3 * ((gap_bc * 7) % 11));
+        end
+        snoop_hold = 1'b0;
+      end else begin
+        ready_hold_low = 1'b0;
+      end
+      drain(1000);
+
+      for (int gap_bc = 0; gap_bc <= 10; gap_bc++) begin
+        check_sent_at(first + 3 * gap_bc, head_sent[gap_bc], "A");
+        check_sent_at(first + 3 * gap_bc + 1, head_sent[gap_bc] + 1 + gap_ab, "B");
+        check_sent_at(first + 3 * gap_bc + 2, head_sent[gap_bc] + 2 + gap_ab + gap_bc, "C");
+      end
+    endtask
+
+    // A is host bias and its response comes in cycle answer. Either B is sent
+    // offset cycles after answer and C gap idle cycles after B, or B follows
+    // A at once and C is sent offset cycles after answer, so that over the
+    // offsets an enqueue meets the grant of A.
+    static task enqueue_at_grant(int offset, int gap, bit b_behind_head, logic [5:0] queue_number,
+                                 logic [39:0] head_line, logic [39:0] line_b, logic [39:0] line_c);
+      int     head;
+      int     request;
+      int     log_start = request_log_addr.size();
+      longint answer;
+      longint planned_b;
+      longint planned_c;
+
+      drain(300);
+      snoop_hold = 1'b1;
+      send_now(head_line, queue_number, head);
+      if (b_behind_head)
+        send(line_b, queue_number, random_byte_enables());
+      wait_request(head_line, 1, request, 200, log_start);
+      answer    = cycle + 12;
+      planned_b = b_behind_head ? record_accept[head % RECORDS] + 1 : answer + offset;
+      planned_c = b_behind_head ? answer + offset : answer + offset + 1 + gap;
+      if (request >= 0)
+        release_snoop(request, answer);
+      if (!b_behind_head)
+        send(line_b, queue_number, random_byte_enables(), planned_b);
+      send(line_c, queue_number, random_byte_enables(), planned_c);
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      snoop_hold = 1'b0;
+      drain(300);
+      check_sent_at(head + 1, planned_b, "B");
+      check_sent_at(head + 2, planned_c, "C");
+    endtask
+
+    static task three_write_queues(logic [33:0] page_a, logic [33:0] page_b);
+      logic [33:0] host_page   = 34'h214;
+      logic [33:0] page_c      = page_a + 34'd2;
+      logic [33:0] filler_page = page_a + 34'd3;
+      longint      start;
+      int          first;
+      int          sequence_number;
+      logic [5:0]  queue_number;
+
+      make_device_pages(page_c, 2);
+
+      // Head not grantable while B and C arrive
+      for (int gap_ab = 0; gap_ab <= 10; gap_ab++) begin
+        blocked_head_batch(1'b1, gap_ab, 11 * gap_ab, host_page, page_a, page_b, page_c, filler_page);
+        blocked_head_batch(1'b0, gap_ab, 11 * gap_ab + 5, host_page, page_a, page_b, page_c, filler_page);
+      end
+
+      // B or C enqueued around the grant of a host-bias A
+      for (int offset = -4; offset <= 16; offset++) begin
+        sequence_number = offset + 4;
+        enqueue_at_grant(offset, 0, 1'b0, 6'(sequence_number % 48), line_of(host_page + 34'd1, sequence_number),
+                         bank_line(page_b, 2'(sequence_number), 1), bank_line(page_c, 2'(sequence_number + 1), 1));
+        enqueue_at_grant(offset, 3, 1'b0, 6'((sequence_number + 21) % 48), line_of(host_page + 34'd1, sequence_number + 21),
+                         bank_line(page_b, 2'(sequence_number + 2), 2), bank_line(page_b, 2'(sequence_number), 3));
+        enqueue_at_grant(offset, 0, 1'b1, 6'((sequence_number + 42) % 48), line_of(host_page + 34'd1, sequence_number + 42),
+                         bank_line(page_c, 2'(sequence_number), 4), bank_line(page_a, 2'(sequence_number + 3), 4));
+      end
+
+      // Device-bias A, B and C in a new queue every 24 cycles, so that the
+      // enqueues of B and C meet the grants of A and B and each queue reuses
+      // nodes that the queues before it held
+      drain(300);
+      first = next_id;
+      start = cycle + 4;
+      for (int gap_ab = 0; gap_ab <= 10; gap_ab++) begin
+        for (int gap_bc = 0; gap_bc <= 10; gap_bc++) begin
+          sequence_number = 11 * gap_ab + gap_bc;
+          queue_number    = 6'(sequence_number % 64);
+          send(bank_line(page_a, 2'(gap_bc), sequence_number % 16), queue_number, random_byte_enables(), start);
+          send(bank_line(page_b, 2'(gap_ab), sequence_number % 16), queue_number, random_byte_enables(),
+               start + 1 + gap_ab);
+          send(bank_line(page_c, 2'(gap_ab + gap_bc), sequence_number % 16), queue_number, random_byte_enables(),
+               start + 2 + gap_ab + gap_bc);
+          start += 24;
+        end
+      end
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      drain(500);
+      start = record_accept[first % RECORDS];
+      for (int gap_ab = 0; gap_ab <= 10; gap_ab++) begin
+        for (int gap_bc = 0; gap_bc <= 10; gap_bc++) begin
+          sequence_number = 11 * gap_ab + gap_bc;
+          check_sent_at(first + 3 * sequence_number, start + 24 * sequence_number, "A");
+          check_sent_at(first + 3 * sequence_number + 1, start + 24 * sequence_number + 1 + gap_ab, "B");
+          check_sent_at(first + 3 * sequence_number + 2, start + 24 * sequence_number + 2 + gap_ab + gap_bc, "C");
+        end
+      end
+    endtask
+
     static task test_lists();
       logic [33:0] page_a = 34'h1_b6db_6d00;
       logic [33:0] page_b = page_a + 34'd1;
@@ -1164,7 +1541,7 @@
       int          request;
       int          pair_request [2];
       logic [5:0]  queue_number;
-      cycle_limit = 24000;
+      cycle_limit = 50000;
       reset_slice();
       make_device_pages(page_a, 2);
 
@@ -1302,6 +1679,9 @@
       stop_generator();
       ready_pct = 100;
       drain(500);
+
+      // Three writes of one queue around blocked heads and grants
+      three_write_queues(page_a, page_b);
       check_error_counters("lists");
     endtask
 
