@@ -12,6 +12,11 @@ finding below was shown with a failing case, the plan was corrected, and the
 test or run named in the last column covers it. Bench runs are named by their
 plusargs (``test=NAME``), and flow runs by their record in ``runs/``.
 
+Findings 13 to 16 came from a second reading of the plan once the RTL
+existed. Each was run as the test in its row on the design as it stood.
+Findings 13, 15 and 16 were already handled by rules of the datasheet, and
+finding 14 is still open.
+
 2. Findings
 ===========
 
@@ -56,4 +61,25 @@ No. Failing case                                        Severity Fix            
     give the register file one address, so a bench               model, named for sign-off.                           overwrite, clear, same-edge read and write of a
     cannot see the bias clear or a same-cycle read and                                                                link row; fails on the kit's bias model), and
     write of a link row.                                                                                              the bench on the own models
+13  A flip of page P to host bias is broadcast while    high     Grants stop from the broadcast cycle until the last  bench ``test=flip`` (``flip_sweep``: 140 flips at
+    the order unit still sees a device-bias write to             bank's ``flp_done``, and ready bits are cleared at   offsets -4 to +23 cycles after a write to P,
+    P ready. Granted after the bank marks it held, the           the broadcast. A bank marks entries four edges       under five ``cmt_ready`` patterns; every write
+    write commits without a snoop or is lost.                    after it registers the flip, once any grant sent     to P that commits after the completion had a
+                                                                 before the broadcast has arrived. The flip           snoop)
+                                                                 completes when the lines granted before the
+                                                                 broadcast have left the commit port.
+14  Sequential lines in one ordering queue at one per   high     Open. The order unit never grants a queue in two     ``tests/test_single_queue.py`` (expected to
+    cycle: the read of each line meets the SRAM write            consecutive cycles and refills the successor from a  fail, 442.5 writes per kcycle against 1000),
+    of a later line in the same bank, queue order                register file, so one queue commits less than half   listed in ``tb/pending``
+    allows no other grant, and the rate stays below              a line per cycle. A bank write buffer and a deeper
+    one write per cycle.                                         successor prefetch are not built.
+15  Snoop credits pulsed in the first cycles after      high     Credits pass two registers without reset, as many    bench ``test=resets`` (``credits_after_reset``:
+    ``rst_n`` rises reach a counter still in reset and           as the reset tree puts between ``rst_n`` and the     k = 1 and 2 credits pulsed from the first
+    are lost, so host-bias writes hang.                          core reset, so a pulse in the first cycle after      cycle after ``rst_n``, from idle and in
+                                                                 ``rst_n`` rises is counted.                          mid-traffic)
+16  Queue A (head), B (successor and tail); C is        high     An enqueue is applied to the queue as that cycle's   bench ``test=lists`` (``three_write_queues``:
+    enqueued and overwrites B in the successor                   grant leaves it: an empty queue loads the head, a    every gap pair 0 to 10 with A blocked, and B
+    register. With A alone granted in the cycle that             queue left with only its head loads the successor,   or C enqueued -4 to +16 cycles around A's
+    enqueues B, B lands in the successor and the head            and otherwise only the old tail's link row is        grant)
+    has no valid node.                                           written.
 === =================================================== ======== ==================================================== ==============================================

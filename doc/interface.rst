@@ -163,7 +163,10 @@ Signal              Dir Width Function
 ---------
 
 The slice starts with no request credits after ``rst_n`` and counts up to
-255. It sends a request only while it holds a credit, and every request is
+255. The host gives its initial credits as pulses after ``rst_n`` rises. A
+pulse counts when ``rst_n`` is high in its cycle, from the first such cycle
+on, because the credit input passes as many registers as the reset does, and
+a pulse while ``rst_n`` is low is ignored. It sends a request only while it holds a credit, and every request is
 a transfer in its one cycle. At most one request with a given id is
 outstanding. The host answers each request exactly once, in any order and
 after any delay. A response whose id is not waiting for one is dropped and
