@@ -130,11 +130,24 @@ The order of commits follows these rules:
 A device-bias write into a slice with no other traffic has ``cmt_valid`` high
 13 cycles after the cycle in which its ``d2h_valid`` is high. The limit is 14
 cycles. With ``cmt_ready`` high, device-bias writes to consecutive lines
-spread over three or more queues commit at one per cycle. The writes of one
-queue alone commit at less than half a line per cycle, because the order unit
-never grants one queue in two consecutive cycles and refills a queue's
-successor from a register file (Kunzite-IWT Write-Ordering Slice: Datasheet,
-section 6.2). Writes to host-bias pages are limited by the tracker
+spread over the 64 queues, as a DMA stream spreads them, commit at one per
+cycle. Fewer queues give less, because the order unit never grants one queue
+in two consecutive cycles and refills a queue's successor from a register
+file (Kunzite-IWT Write-Ordering Slice: Datasheet, section 6.2). The rates
+below were measured with the testbench's sequential stream; only the one
+queue and 64 queue figures are printed by the testbench's own runs.
+
+====== ==========================
+Queues Writes per 1000 cycles
+====== ==========================
+1      442.5
+3      897
+4      933.5
+8      995.5
+64     1000
+====== ==========================
+
+Writes to host-bias pages are limited by the tracker
 entries that wait for snoop responses: with a response 200 cycles after each
 request, a slice of ``4 x TRACKER_ENTRIES`` entries sustains about
 ``4 x TRACKER_ENTRIES / 215`` writes per cycle, at most one.
@@ -180,7 +193,9 @@ counted in ``ERR_SNOOP``. The write commits after its response.
 
 ``rst_n`` passes two registers before it reaches the logic, so the reset
 takes effect at the third edge that samples it low and ends two edges after
-the first edge that samples it high. While it is in effect, every write in
+the first edge that samples it high. It must be held low for at least four
+``clk`` cycles, since the banks take their reset one edge after the top and
+a shorter pulse can leave a return in flight between them. While it is in effect, every write in
 the slice is discarded, no port accepts a transfer and the slice drives
 ``d2h_credit``, ``cmt_valid`` and ``snp_req_valid`` low from the fourth cycle
 of the reset on. Writes, credits and responses that arrive are ignored.

@@ -452,13 +452,18 @@
     // The slice holds exactly target - 2 request credits, so the bank sends
     // requests for its entries below target, two of which wait in the top's
     // buffer, and the write in entry target waits for a credit when a flip to
-    // device releases it. It must then commit without ever snooping.
+    // device releases it. It must then commit without ever snooping. Writes
+    // to another page take every entry above the held ones and wait for a
+    // credit too. The release classifies only the held entries again, so
+    // none of these may commit before its own snoop.
     static task release_while_starved(logic [1:0] bank, int target, logic [33:0] page, logic [33:0] filler_page,
-                                      logic [33:0] spare_page);
+                                      logic [33:0] spare_page, logic [33:0] waiting_page);
       logic [1:0] spare_bank = bank + 2'd2;
+      int         waiting    = 56 - target;
       int         surplus;
       int         log_start;
       int         held_base;
+      int         waiting_base;
       longint     start;
 
       drain(1000);
@@ -491,6 +496,10 @@
       held_base = next_id;
       for (int index = 0; index < 8; index++)
         send(bank_line(page, bank, index), 6'(target + index), random_byte_enables());
+      waiting_base = held_base + 8;
+      for (int index = 0; index < waiting; index++)
+        send(bank_line(waiting_page + 34'(index / 16), bank, index % 16), 6'(target + 8 + index),
+             random_byte_enables());
       while (send_fifo.size() != 0)
         @(negedge clk);
       wait_cycles(16);
@@ -499,6 +508,11 @@
       finish_flip(page, 1'b1, 1'b0, 3000);
       for (int index = 0; index < 8; index++)
         wait_commit(held_base + index, 1000);
+      wait_cycles(40);
+      for (int id = waiting_base; id < waiting_base + waiting; id++)
+        if (!record_live[id % RECORDS])
+          fail($sformatf("write to line %h, waiting for a request credit in bank %0d, committed when the held writes of its bank were released",
+                         record_addr[id % RECORDS], bank));
       release_all_snoops();
       snoop_hold         = 1'b0;
       snoop_credit_limit = -1;
@@ -868,9 +882,10 @@
       hold_every_entry(2'd3, 2, 34'h1_2468_ac43, 34'h1_2468_ac5c, 34'h1_2468_ac60);
 
       // Writes released under device bias while their bank has no request credit
-      release_while_starved(2'd0, 31, 34'h1_2468_ac70, 34'h1_2468_ac80, 34'h1_2468_acf0);
-      release_while_starved(2'd1, 12, 34'h1_2468_ac71, 34'h1_2468_ac84, 34'h1_2468_acf0);
-      release_while_starved(2'd3, 50, 34'h1_2468_ac72, 34'h1_2468_ac88, 34'h1_2468_acf0);
+      release_while_starved(2'd0, 31, 34'h1_2468_ac70, 34'h1_2468_ac80, 34'h1_2468_acf0, 34'h1_2468_ad00);
+      release_while_starved(2'd1, 12, 34'h1_2468_ac71, 34'h1_2468_ac84, 34'h1_2468_acf0, 34'h1_2468_ad04);
+      release_while_starved(2'd2, 24, 34'h1_2468_ac73, 34'h1_2468_ac8c, 34'h1_2468_acf0, 34'h1_2468_ad08);
+      release_while_starved(2'd3, 50, 34'h1_2468_ac72, 34'h1_2468_ac88, 34'h1_2468_acf0, 34'h1_2468_ad0c);
 
       // Flips to host swept across the grants of a device-bias stream
       flip_sweep(34'h2_5a5a_5a90, 34'h2_5a5a_5a98);
@@ -1532,6 +1547,60 @@
       end
     endtask
 
+    // A stream of consecutive device-bias lines over three queues runs on
+    // every group of three queues in turn. All queues are alike in the order
+    // unit, so every group takes the same number of cycles from its first
+    // write to its last commit. The slack allows for the picker state that
+    // the group before leaves.
+    static task three_queue_groups(logic [33:0] page, int pages);
+      int     writes = 240;
+      int     slack  = 4;
+      int     first;
+      int     agreeing;
+      longint duration [22];
+      longint usual;
+
+      generator_base       = line_of(page, 0);
+      generator_span       = 64 * pages;
+      generator_full_be    = 1'b1;
+      generator_gap_pct    = 0;
+      generator_random_pct = 0;
+      generator_queues     = 3;
+      ready_pct            = 100;
+      for (int group = 0; group < 22; group++) begin
+        drain(500);
+        first                = next_id;
+        generator_index      = 0;
+        generator_queue_base = 3 * group;
+        generator            = GEN_SEQUENTIAL;
+        generator_left       = writes;
+        while (generator_left != 0 || send_fifo.size() != 0)
+          @(negedge clk);
+        generator = GEN_NONE;
+        wait_commit(first + writes - 1, 1000);
+        duration[group] = record_commit[(first + writes - 1) % RECORDS] - record_accept[first % RECORDS];
+      end
+
+      // Usual duration: the one that most groups agree with
+      usual = duration[0];
+      agreeing = 0;
+      foreach (duration[candidate]) begin
+        int count = 0;
+        foreach (duration[group])
+          if (duration[group] >= duration[candidate] - slack && duration[group] <= duration[candidate] + slack)
+            count++;
+        if (count > agreeing) begin
+          agreeing = count;
+          usual    = duration[candidate];
+        end
+      end
+      foreach (duration[group])
+        if (duration[group] < usual - slack || duration[group] > usual + slack)
+          fail($sformatf("queues %0d to %0d took %0d cycles from the first of %0d writes to the last commit, other groups of three queues %0d",
+                         3 * group, (3 * group + 2) % 64, duration[group], writes, usual));
+      $display("three-queue groups: %0d of 22 took %0d cycles for %0d writes", agreeing, usual, writes);
+    endtask
+
     static task test_lists();
       logic [33:0] page_a = 34'h1_b6db_6d00;
       logic [33:0] page_b = page_a + 34'd1;
@@ -1682,6 +1751,9 @@
 
       // Three writes of one queue around blocked heads and grants
       three_write_queues(page_a, page_b);
+
+      // Every queue in a three-queue stream
+      three_queue_groups(page_a, 2);
       check_error_counters("lists");
     endtask
 
