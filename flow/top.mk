@@ -95,9 +95,10 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/iw
 top-place: $(TOP_RESULTS)/3_place.odb
 
 include flow/iwt_top/place.mk
-$(eval $(call content_stamp,top-place,flow/iwt_top/place.mk flow/iwt_top/fence.tcl flow/iwt_top/unfence.tcl flow/common/scan_stitch.tcl))
+$(eval $(call content_stamp,top-place,flow/iwt_top/place.mk flow/iwt_top/fence.tcl flow/iwt_top/unfence.tcl flow/common/scan_stitch.tcl flow/common/scan_enable.tcl))
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sha
-	$(TOP_ORFS) DETAIL_PLACEMENT_ARGS='$(TOP_LEGALISER)' do-place
+	$(TOP_ORFS) DETAIL_PLACEMENT_ARGS='$(TOP_LEGALISER)' \
+	    POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/common/scan_enable.tcl do-place
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
@@ -115,9 +116,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sha $(TOP
 	$(TOP_ORFS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) do-cts
 
 include flow/iwt_top/route.mk
-$(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/iwt_top/route.mk flow/iwt_top/hold.mk))
+$(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/common/incremental_route.tcl flow/iwt_top/route.mk flow/iwt_top/hold.mk))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
-	$(TOP_ORFS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) do-5_1_grt
+	$(TOP_ORFS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/incremental_route.tcl \
+	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

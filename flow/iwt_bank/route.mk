@@ -10,3 +10,6 @@
 # first few, and each round of the incremental route after repair takes
 # minutes.
 BANK_GLOBAL_ROUTE := -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Rounds of each incremental route after repair (flow/common/incremental_route.tcl)
+BANK_INCREMENTAL_ROUNDS := 5

@@ -7,3 +7,6 @@
 # comes out with the violations that remain
 TOP_GLOBAL_ROUTE  := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 TOP_DETAIL_ROUNDS := 10
+
+# Rounds of each incremental route after repair (flow/common/incremental_route.tcl)
+TOP_INCREMENTAL_ROUNDS := 5

@@ -1,0 +1,20 @@
+# ---------------------------------------------------------------------------
+# incremental_route.tcl : keep a congested route through repair
+# ---------------------------------------------------------------------------
+
+# The flow closes each incremental route after repair without the stage's
+# arguments, so a route that the first pass kept with a few overflows stops
+# the stage (GRT-0232), and the incremental rounds fall back to 50. The
+# closing call gets -allow_congestion from the stage and its own bound on
+# the rounds, INCREMENTAL_ROUTE_ROUNDS.
+rename ::global_route ::flow_global_route
+
+proc ::global_route {args} {
+  if {"-end_incremental" in $args} {
+    if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+      lappend args -allow_congestion
+    }
+    lappend args -congestion_iterations $::env(INCREMENTAL_ROUTE_ROUNDS)
+  }
+  ::flow_global_route {*}$args
+}
