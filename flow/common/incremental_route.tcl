@@ -10,11 +10,21 @@
 rename ::global_route ::flow_global_route
 
 proc ::global_route {args} {
-  if {"-end_incremental" in $args} {
-    if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
-      lappend args -allow_congestion
-    }
-    lappend args -congestion_iterations $::env(INCREMENTAL_ROUTE_ROUNDS)
+  if {"-end_incremental" ni $args} {
+    ::flow_global_route {*}$args
+    return
   }
+  if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS)} {
+    lappend args -allow_congestion
+  }
+  lappend args -congestion_iterations $::env(INCREMENTAL_ROUTE_ROUNDS)
   ::flow_global_route {*}$args
+
+  # An incremental route that ends congested can leave no routes behind
+  # (EST-0005 at the next parasitics estimate), so the stage's full route
+  # is run again.
+  if {![grt::have_routes]} {
+    utl::warn FLW 930 "incremental route left no routes, routing the block again"
+    ::flow_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
 }

@@ -5,3 +5,10 @@
 # Repair may put a buffer of a long net over a bank, 63 um from the nearest
 # row, which is farther than the legaliser searches by default
 TOP_LEGALISER := -max_displacement {1500 300}
+
+# Timing-driven global placement reruns design repair on the whole top,
+# and each repaired net recomputed the delays of the full graph: after 20
+# minutes it had not passed its first 1,000 of 59,682 nets. The top is
+# placed without it, and the repair after global placement and the one after
+# the clock tree take over.
+TOP_TIMING_DRIVEN := 0
