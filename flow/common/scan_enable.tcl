@@ -7,9 +7,8 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # The swap leaves scan_en as one net to every scan flop, about 13,900 pins
 # at the top. Timing-driven placement repairs it as one net, and its
 # parasitic reduction then runs for an hour, so the net gets two levels of
-# buffers here, each serving the pins of one square of the die. The buffers
-# are held as dont-touch until legalisation, because timing-driven placement
-# starts by removing every buffer.
+# buffers here, each serving the pins of one square of the die. Timing-driven
+# placement would remove them again with every other buffer.
 namespace eval ::scan_enable {
     variable buffer_master BUFx4f_ASAP7_75t_R
     variable leaf_square_um 12.0
@@ -94,12 +93,6 @@ foreach group [::scan_enable::groups $sinks $::scan_enable::leaf_square_um $::sc
 set trunk_groups [::scan_enable::groups $leaf_inputs $::scan_enable::trunk_square_um $::scan_enable::leaf_limit]
 foreach group $trunk_groups {
     ::scan_enable::buffer_group $block $scan_enable_net $group
-}
-
-foreach inst [$block getInsts] {
-    if {[string match scan_enable_buffer_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
 }
 
 puts "scan_enable: [llength $sinks] pins under [llength $leaf_inputs] leaf and [llength $trunk_groups] trunk buffers"

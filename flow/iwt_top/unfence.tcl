@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# unfence.tcl : fence and buffer holds removed before legalisation
+# unfence.tcl : fence removed before legalisation
 # ---------------------------------------------------------------------------
 
 # The fence steers global placement only. Repair buffers on nets through it
@@ -15,16 +15,3 @@ foreach group [$region getGroups] {
 }
 odb::dbRegion_destroy $region
 utl::info FLW 926 "order fence removed before legalisation"
-
-# Scan-enable buffers
-set released 0
-foreach inst [$block getInsts] {
-    if {[string match scan_enable_buffer_* [$inst getName]]} {
-        $inst setDoNotTouch 0
-        incr released
-    }
-}
-if {$released == 0} {
-    utl::error FLW 927 "no scan-enable buffers to release"
-}
-utl::info FLW 928 "$released scan-enable buffers released for repair"
