@@ -110,7 +110,7 @@ $(eval $(call content_stamp,bank-grt,flow/common/routing.tcl flow/common/increme
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(STAMPS)/bank-grt.sha
 	$(BANK_ORFS) GLOBAL_ROUTE_ARGS='$(BANK_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/incremental_route.tcl \
-	    INCREMENTAL_ROUTE_ROUNDS=$(BANK_INCREMENTAL_ROUNDS) do-5_1_grt
+	    INCREMENTAL_ROUTE_ROUNDS=$(BANK_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(BANK_SKIP_ANTENNA_REPAIR) do-5_1_grt
 
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
 	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

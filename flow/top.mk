@@ -120,7 +120,7 @@ $(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/common/incremen
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
 	$(TOP_ORFS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/incremental_route.tcl \
-	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) do-5_1_grt
+	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(TOP_SKIP_ANTENNA_REPAIR) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

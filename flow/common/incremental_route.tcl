@@ -28,3 +28,20 @@ proc ::global_route {args} {
     ::flow_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   }
 }
+
+# The same state shows only at the stage's last parasitics estimate, after
+# an incremental route that changed nothing. The estimate then routes the
+# block again and tries once more.
+rename ::estimate_parasitics ::flow_estimate_parasitics
+
+proc ::estimate_parasitics {args} {
+  if {"-global_routing" ni $args} {
+    ::flow_estimate_parasitics {*}$args
+    return
+  }
+  if {[catch {::flow_estimate_parasitics {*}$args} message]} {
+    utl::warn FLW 931 "no global routes for the parasitics estimate ($message), routing the block again"
+    ::flow_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    ::flow_estimate_parasitics {*}$args
+  }
+}

@@ -13,3 +13,7 @@ BANK_GLOBAL_ROUTE := -congestion_iterations 15 -congestion_report_iter_step 5 -v
 
 # Rounds of each incremental route after repair (flow/common/incremental_route.tcl)
 BANK_INCREMENTAL_ROUNDS := 5
+
+# The platform has no antenna diode (GRT-0246), so repair after global
+# routing cannot insert any. Antennas are judged by sign-off.
+BANK_SKIP_ANTENNA_REPAIR := 1

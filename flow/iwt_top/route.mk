@@ -10,3 +10,7 @@ TOP_DETAIL_ROUNDS := 10
 
 # Rounds of each incremental route after repair (flow/common/incremental_route.tcl)
 TOP_INCREMENTAL_ROUNDS := 5
+
+# The platform has no antenna diode (GRT-0246), so repair after global
+# routing cannot insert any. Antennas are judged by sign-off.
+TOP_SKIP_ANTENNA_REPAIR := 1
