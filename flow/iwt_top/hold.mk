@@ -11,3 +11,6 @@ TOP_HOLD_MARGIN := 10
 # order unit's grant broadcast some 600 ps short after placement (run 13),
 # repair of every endpoint had not ended after 960 rounds in run 10.
 TOP_TNS_PERCENT := 5
+
+# Passes of each setup repair (flow/iwt_top/repair_bound.tcl)
+TOP_REPAIR_PASSES := 100
