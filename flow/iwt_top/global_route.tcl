@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
-# global_route.tcl : common routing hooks with bounded repair
+# global_route.tcl : common routing hooks with hold repair only
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] repair_bound.tcl]
+source [file join [file dirname [info script]] hold_only.tcl]
 source [file join [file dirname [info script]] .. common incremental_route.tcl]
