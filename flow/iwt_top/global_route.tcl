@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
-# global_route.tcl : common routing hooks with hold repair only
+# global_route.tcl : common routing hooks without repair
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] hold_only.tcl]
+source [file join [file dirname [info script]] no_repair.tcl]
 source [file join [file dirname [info script]] .. common incremental_route.tcl]

@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
-# post_cts.tcl : common post-tree steps with hold repair only
+# post_cts.tcl : common post-tree steps without repair
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] hold_only.tcl]
+source [file join [file dirname [info script]] no_repair.tcl]
 
 # Scan enable is static in functional operation and timed by sign-off in
 # the shift modes at 10 ns. The flow's mode leaves it free, so its tree to

@@ -14,3 +14,6 @@ TOP_INCREMENTAL_ROUNDS := 5
 # The platform has no antenna diode (GRT-0246), so repair after global
 # routing cannot insert any. Antennas are judged by sign-off.
 TOP_SKIP_ANTENNA_REPAIR := 1
+
+# No repair after global routing either (flow/iwt_top/no_repair.tcl)
+TOP_SKIP_INCREMENTAL_REPAIR := 1
