@@ -112,8 +112,10 @@ $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(STAMPS)/bank-grt.sha
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/incremental_route.tcl \
 	    INCREMENTAL_ROUTE_ROUNDS=$(BANK_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(BANK_SKIP_ANTENNA_REPAIR) do-5_1_grt
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
-	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+include flow/iwt_bank/detail.mk
+$(eval $(call content_stamp,bank-route,flow/iwt_bank/detail.mk))
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(STAMPS)/bank-route.sha
+	$(BANK_ORFS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) do-finish

@@ -124,7 +124,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
 	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(TOP_SKIP_ANTENNA_REPAIR) \
 	    SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+include flow/iwt_top/detail.mk
+$(eval $(call content_stamp,top-route,flow/iwt_top/detail.mk))
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb

@@ -3,10 +3,8 @@
 # ---------------------------------------------------------------------------
 
 # The top's global route still overflows, so this first pass keeps the
-# congested route and bounds the detailed router's rounds, and the layout
-# comes out with the violations that remain
+# congested route for the detailed router
 TOP_GLOBAL_ROUTE  := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-TOP_DETAIL_ROUNDS := 10
 
 # Rounds of each incremental route after repair (flow/common/incremental_route.tcl)
 TOP_INCREMENTAL_ROUNDS := 5
