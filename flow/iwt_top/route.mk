@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # The top's global route still overflows, so this first pass keeps the
-# congested route for the detailed router
-TOP_GLOBAL_ROUTE  := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# congested route for the detailed router. Each round to remove overflow
+# took two to three minutes at the top (run 13), so five are run.
+TOP_GLOBAL_ROUTE  := -congestion_iterations 5 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Rounds of each incremental route after repair (flow/common/incremental_route.tcl)
 TOP_INCREMENTAL_ROUNDS := 5
