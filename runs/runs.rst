@@ -25,4 +25,8 @@ Run Level    Entries Stage     WNS    TNS      Hold  Overflow DRC Area         R
 10  iwt_top  64      cts       -567.1 -441,077 \-    \-       \-  \-           ``10-top-first-pass.rst``
 11  iwt_bank 64      cts       \-     \-       +20.0 \-       \-  5,985        ``11-bank-first-pass.rst``
 11  iwt_bank 64      grt       \-     \-       \-    826      \-  \-           ``11-bank-first-pass.rst``
+12  iwt_bank 64      cts       \-     \-       +10.0 \-       \-  5,754        ``12-bank-second-pass.rst``
+12  iwt_bank 64      grt       +0.0   0        +10.0 91       \-  \-           ``12-bank-second-pass.rst``
+13  iwt_top  64      placement -608.5 -583,410 +10.9 \-       \-  13,528       ``13-top-two-stage-grant.rst``
+13  iwt_top  64      cts       -723.6 -380,928 \-    \-       \-  \-           ``13-top-two-stage-grant.rst``
 === ======== ======= ========= ====== ======== ===== ======== === ============ =========================

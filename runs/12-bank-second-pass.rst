@@ -1,0 +1,57 @@
+=================================
+Run 12: Bank Second Pass
+=================================
+
+The bank was taken again from run 11's placement, which its inputs left
+unchanged, with the hold repair margin lowered from the platform's 20 ps to
+10 ps (``flow/iwt_bank/hold.mk``) and fifteen global-route rounds in place of
+thirty, with ``make bank-gds`` at 8 threads.
+
+Clock tree and hold buffers
+---------------------------
+
+The constraints already hold 10 ps of hold uncertainty, so the flow's own
+margin came on top of it. At 10 ps the repair after the tree found fewer
+misses and inserted far fewer buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1687 endpoints with hold violations.
+       final |      18 |     183 |            0 |    +4.0% |  10.004 |   0.000 | b1_data[31]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 183 hold buffers.
+
+``make check-cells LEVEL=bank CHECK_STAGE=4_cts`` then read:
+
+====================== ======================= ===================== =======
+Figure                 Run 11 (20 ps margin)   Run 12 (10 ps margin) Limit
+====================== ======================= ===================== =======
+Hold-buffer cells      8,472                   5,327                 \-
+Hold-buffer area       10.4% of cell area      6.8% (389.7 um2)      10%
+SLVT share             \-                      6.3%                  35%
+Starting utilization   56.0%                   56.0%                 56 +/- 2%
+====================== ======================= ===================== =======
+
+Global routing
+--------------
+
+The stage failed twice before it ended. The flow closes each incremental
+route after repair without the stage's ``-allow_congestion`` and with 50
+rounds, so the first attempt stopped with ``GRT-0232`` after the repair
+of 476 slew misses (961 buffers). With the flag passed on by
+``flow/common/incremental_route.tcl``, the second stopped at the stage's
+last parasitics estimate with ``EST-0005``, after an incremental route
+that changed nothing and a pass of antenna repair, for which the platform
+has no diode (``GRT-0246``). The third skipped that antenna pass, and the
+hook routes the block again if an estimate still finds no routes.
+
+.. code-block:: text
+
+   Total          1549867        831305           53.64%             4 /  4 / 91
+   [INFO RSZ-0094] Found 56 endpoints with setup violations.
+       final |       5 |      25 |        0 |      0 |     0 |    -0.0% |    0.019 | ...
+   [INFO RSZ-0046] Found 95 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 59 hold buffers.
+
+Setup was met at the slow corner with global-route parasitics, hold was met
+to the 10 ps margin, and the first route overflowed at 91 crossings, against
+826 in run 11.

@@ -19,33 +19,39 @@ shows the bank after placement with scan (run 11).
 
 ## Status
 
-The design is **not signed off**. The specification, the protocol models,
-the RTL of both levels, the testbench, the constraints of all four modes and
-the flow of both levels exist at full size, with scan chains at both
-levels, clock trees with the SRAM clock pins on the register tree, and the
-project's own checks. The flow's targets reach GDS at both levels, but no
-run has reached GDS yet, so no whole sign-off run and no pending list exist.
-Figures below name the run that gave them, and `runs/runs.rst` lists every
-run.
+The design is **not signed off**, and its RTL is **not frozen**. The
+specification, the protocol models, the RTL of both levels, the testbench,
+the constraints of all four modes and the flow of both levels exist at full
+size, with scan chains at both levels, clock trees with the SRAM clock pins on
+the register tree, and the project's own checks. Figures below name the run
+that gave them, and `runs/runs.rst` lists every run.
 
-- The bank with scan was taken through its clock tree and global routing,
-  which ended with an overflow of 826 that the detailed router is left to
-  clear (run 11). Its hold repair used 10.4% of the cell area, over the 10%
-  limit.
-- The top meets neither its placed timing nor its routability yet. With the
-  order unit fenced at the centre of the cross and no scan it placed at
-  -109.2 ps (run 08, from -577.2 ps unfenced), with scan at -194.0 ps and a
-  global-route overflow of 184,217 over the fence (run 09), and spread to a
-  fence density of 0.40, not yet globally routed, at -308.8 ps (run 10).
-  The order unit holds about 31,500 of the top's cells and its grant loop
-  reaches all 64 queues in one cycle, so the next pass changes its RTL. After the clock tree the top read
-  -567.1 ps before repair, worst at the banks' static configuration input,
-  which crosses the die from the configuration block in one cycle (run 10).
+- RTL: the order unit grants in two stages (a round-robin candidate per bank,
+  then one grant), and the static snoop-all bit passes one register on its
+  way to the banks. The device-bias latency is 13 cycles (limit 14). The
+  bench's twelve runs pass, with directed cases for the second reading of the
+  plan (review findings 13 to 16). One queue alone commits 442.5 writes per
+  kcycle against one write per cycle; `tests/test_single_queue.py` holds it
+  to 1000 as an expected failure, listed in `tb/pending` (finding 14, open).
+- Bank (runs 11 and 12): its hold repair now uses 6.8% of cell area after the
+  tree (limit 10%), global routing ends at an overflow of 91 with setup met
+  and hold repaired, and the detailed router is bounded to three rounds for
+  this first full pass.
+- Top (run 13): placed at -608.5 ps in `func_aged` at SS, worse than run 10's
+  -308.8 ps. The two-stage grant removed the pick loop, but the grant still
+  updates all 64 queues in one cycle, and without timing-driven placement,
+  which did not finish at the top, the order unit spreads over its fence.
+  After the tree the worst paths are that broadcast and the clock gates whose
+  enables come straight from `cmt_ready` and the ingress (-723.6 ps before
+  repair). Setup and hold repair could not be bounded at the top, so it goes
+  to routing unrepaired. The next RTL change is a grant whose queue update is
+  registered in the queue's own logic, and clock-gate enables taken from
+  registers.
 - The project's own checks exist and are seen to fail on bad inputs
   (`tests/`): flat timing across both levels, clock insertion and skew,
   clock layers, SLVT share, hold-buffer area, starting utilization, the
-  scan-chain shift simulation and the four-state simulation. Those that need
-  the routed top have not run on it.
+  scan-chain shift simulation, the four-state simulation and the
+  single-queue rate.
 
 ## Targets and results
 
@@ -56,24 +62,24 @@ section Targets, and the figures from the runs named in the last column
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Device-bias throughput, queues spread | 1000 writes per kcycle | 1000 | bench `test=workload`, signoff bench at the top |
-| Device-bias latency | at most 14 cycles | 12 | bench `test=latency`, same run |
+| Device-bias latency | at most 14 cycles | 13 | bench `test=latency`, same run |
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
-| Single-queue device-bias rate | none stated | 499.5 per kcycle | bench `test=workload`, reported only |
+| Single-queue device-bias rate | 1000 writes per kcycle (review finding 14) | 442.5 (missed) | bench `test=workload`, `tests/test_single_queue.py` |
 | Bank cells at synthesis | about 26,000 | 26,342 | run 03 |
 | Top cells at synthesis | about 18,000 | 55,071 | top synthesis, datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | -8.3 ps with scan | run 07, ideal clocks |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -109.2 ps without scan, -308.8 ps with scan (missed) | runs 08 and 10, ideal clocks |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -608.5 ps with scan, two-stage grant (missed) | run 13, ideal clocks; -308.8 ps in run 10 |
 | Top global-route overflow | 0 | 184,217 (missed) | run 09 placement |
 | Bank starting utilization | 56% | 56.0% (scan flops counted) | `scripts/check_cells.py` on run 07's floorplan |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants at the top, this RTL |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, this RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank |
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
 | Setup and hold after routing, all modes | 0 ps | no whole sign-off run yet | |
 | Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | not run on routed levels | |
 | Static IR drop | 2% (0.5% bank, 1.5% top) | no whole sign-off run yet | |
-| SLVT share of cells | at most 35% | 5.9% after the bank's clock tree | `scripts/check_cells.py`, run 07 |
-| Hold-buffer area | at most 10% | 10.4% after the bank's clock tree (missed) | run 11 |
+| SLVT share of cells | at most 35% | 6.3% after the bank's clock tree | `scripts/check_cells.py`, run 12 |
+| Hold-buffer area | at most 10% | 6.8% after the bank's clock tree | run 12, `scripts/check_cells.py` |
 | Clock nets above the leaf below their layers | 0 | not run on a routed level | |
 
 ## Use
