@@ -58,6 +58,13 @@ itself still reaches every queue, so the next step is a grant whose queue
 update is local: the candidate's queue applies its own update from a
 registered grant one cycle later, which the spare latency cycle allows.
 
+The placed top (``make top-images``) shows the cross filled from end to end,
+with the banks (grey) in the quadrants and the two register files beside the
+channel:
+
+.. image:: pictures/top_run13.png
+   :width: 60%
+
 Cell count and area after placement (``flow/iwt_top/regions.tcl``):
 
 ============================= ==========

@@ -8,14 +8,14 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after placement](runs/pictures/top_placed.png)
+![Top level after placement](runs/pictures/top_run13.png)
 
-The picture shows `iwt_top` after placement with scan (run 10): the four
-banks in the quadrants (hatched), the horizontal spine and the vertical
-channel that hold the top's cells, and the two register files of the order
-unit beside the channel. The order unit was fenced between the two light
-seams in the spine during global placement. `runs/pictures/bank_placed.png`
-shows the bank after placement with scan (run 11).
+The picture shows `iwt_top` after placement with scan and the two-stage
+grant (run 13): the four banks in the quadrants (grey), and the horizontal
+spine and vertical channel filled with the top's cells, with the two
+register files of the order unit beside the channel.
+`runs/pictures/top_placed.png` shows run 10's placement, and
+`runs/pictures/bank_placed.png` the bank after placement with scan (run 11).
 
 ## Status
 
