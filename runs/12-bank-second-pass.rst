@@ -55,3 +55,47 @@ hook routes the block again if an estimate still finds no routes.
 Setup was met at the slow corner with global-route parasitics, hold was met
 to the 10 ps margin, and the first route overflowed at 91 crossings, against
 826 in run 11.
+
+Detailed routing, fill and GDS
+------------------------------
+
+The detailed router was first run without a bound on its rounds and stood
+at 6,363 violations after its second round, with about 25 minutes a round,
+so it was stopped and run again bounded to three rounds
+(``flow/iwt_bank/detail.mk``). It took 98 minutes at 8 threads:
+
+============================ ==========
+Round                        Violations
+============================ ==========
+first pass                   26,110
+round 0                      6,363
+round 1                      5,509
+round 2                      1,094
+============================ ==========
+
+The last round removed four fifths of what was left, so a few more rounds
+would likely have cleared most of the rest. The 1,094 stay in the layout
+for the sign-off's drc and routing checks. Fill, the final report (3
+minutes, extraction included) and the GDS followed. The flow's own final
+report, with extracted parasitics in its own mode, read a worst setup slack
+of -10.28 ps and a total of -98.6 ps.
+
+The routed bank is shown below, with the router's violation markers (white)
+gathered at the ingress corner at the top left and scattered over the
+column above the line SRAMs:
+
+.. image:: pictures/bank_routed.png
+   :width: 60%
+
+Own checks on the routed bank
+-----------------------------
+
+``make check-cells LEVEL=bank`` on ``6_final.odb`` gave an SLVT share of
+6.3% (2,773 of 44,065 cells, limit 35%) and hold buffers of 6.8% (5,436
+cells, 397.7 of 5,886.6 um2, limit 10%). ``make check-clock-layers
+LEVEL=bank`` failed: 10 of the 241 clock nets above the leaf level have more
+wire below M5 and M6 than their pins need, the worst ``clknet_leaf_8_clk``
+with 37.9 um. The global router gave up the double-spacing rule on some
+clock nets to make room (``GRT-0273``), which was not traced to these ten.
+The insertion and skew check needs the routed top and was not
+run.
