@@ -100,3 +100,14 @@ routing without timing repair (``flow/iwt_top/no_repair.tcl``), and its
 misses are left for sign-off to report. Scan enable, which the tree drove at
 -612 ps into the clock gates' SE pins at the functional period, takes the
 scan paths' multicycle in the flow's own mode.
+
+Global routing
+--------------
+
+The first global route with thirty rounds to remove overflow took two to
+three minutes a round and was stopped after seven, and the second, with
+five rounds (``flow/iwt_top/route.mk``), slowed to about ten minutes a
+round beside the bank's detailed routing and was stopped in its fifth
+round to leave the cores to the bank's sign-off. The top therefore has no
+global route, detailed route, GDS or sign-off run, and no overflow figure
+at this placement.
