@@ -70,7 +70,7 @@ No. Failing case                                        Severity Fix            
                                                                  broadcast have left the commit port.
 14  Sequential lines in one ordering queue at one per   high     Open. The order unit never grants a queue in two     ``tests/test_single_queue.py`` (expected to
     cycle: the read of each line meets the SRAM write            consecutive cycles and refills the successor from a  fail, 442.5 writes per kcycle against 1000),
-    of a later line in the same bank, queue order                register file, so one queue commits less than half   listed in ``tb/pending``
+    of a later line in the same bank, queue order                register file, so one queue commits less than half   listed in ``signoff/pending``
     allows no other grant, and the rate stays below              a line per cycle. A bank write buffer and a deeper
     one write per cycle.                                         successor prefetch are not built.
 15  Snoop credits pulsed in the first cycles after      high     Credits pass two registers without reset, as many    bench ``test=resets`` (``credits_after_reset``:

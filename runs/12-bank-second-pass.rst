@@ -99,3 +99,34 @@ with 37.9 um. The global router gave up the double-spacing rule on some
 clock nets to make room (``GRT-0273``), which was not traced to these ten.
 The insertion and skew check needs the routed top and was not
 run.
+
+Sign-off
+--------
+
+The first whole sign-off run of the bank, ``signoff run
+signoff/iwt_bank.toml -j 12 --record``, took 12 minutes and wrote its
+figures to ``runs/signoff.csv``. Twenty checks passed, among them
+equivalence, crossings, clocks, power, the bench through the top, coverage
+and mutants (30 of 30 and 20 of 20). The misses are listed in
+``signoff/pending``:
+
+=========== ============================================================
+Check       Result
+=========== ============================================================
+gatesim     0 of 24 runs: an assertion of the top's commit unit fires at
+            the first edge from the all-ones start, before the reset tree
+            has taken ``rst_n`` to the core
+routing     27 of 31 rule items, cut spacing and end-of-line keep-out
+drc         67 markers on M4 to V5 at the ingress corner
+lvs         72 shorts at the ingress corner
+slack       setup -19.8 ps in ``func_aged`` at SS, 36 endpoints, worst
+            ``cfg_snoop_all`` to ``u_snoop.snoop_done[10]``; hold met
+electrical  slew over 80 ps at 882 pins at SS, worst 308 ps
+ir          1.77% on VDD and 1.82% on VSS against 0.5%
+=========== ============================================================
+
+The routing, drc and lvs misses come from the detailed route that was
+stopped after three rounds. The slew misses were not repaired after
+detailed routing, and no ECO stage ran. The bank's 0.5% share of the drop
+is read with ideal supplies on its 23 M6 pin shapes of each rail, and the
+worst point lies at the tag SRAM at the east edge.

@@ -130,7 +130,7 @@ def bench_program(tmp_path_factory):
 
 
 @pytest.mark.xfail(strict=True, raises=RateBelowTarget,
-                   reason="listed in tb/pending: one ordering queue alone commits less than half a line per cycle")
+                   reason="listed in signoff/pending: one ordering queue alone commits less than half a line per cycle")
 def test_single_queue_sustains_one_write_per_cycle(bench_program):
     rate = single_queue_rate(run_bench(bench_program, ["+test=workload"]))
     if rate < TARGET_PER_KCYCLE:

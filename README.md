@@ -32,12 +32,17 @@ that gave them, and `runs/runs.rst` lists every run.
   bench's twelve runs pass, with directed cases for the second reading of the
   plan (review findings 13 to 16). One queue alone commits 442.5 writes per
   kcycle against one write per cycle; `tests/test_single_queue.py` holds it
-  to 1000 as an expected failure, listed in `tb/pending` (finding 14, open).
-- Bank (runs 11 and 12): its hold repair now uses 6.8% of cell area after the
-  tree (limit 10%), global routing ends at an overflow of 91 with setup met
-  and hold repaired, and the detailed router is bounded to three rounds for
-  this first full pass.
-- Top (run 13): placed at -608.5 ps in `func_aged` at SS, worse than run 10's
+  to 1000 as an expected failure, listed in `signoff/pending` (finding 14, open).
+- Bank (runs 11 and 12): it reaches GDS. Hold repair uses 6.8% of cell area
+  (limit 10%), global routing ends at an overflow of 91 with setup met, and
+  the detailed router, bounded to three rounds for this first full pass,
+  leaves 1,094 violations at the ingress corner. Its first whole sign-off
+  run (`signoff run signoff/iwt_bank.toml --record`) fails gatesim, routing,
+  drc, lvs, slack (-19.8 ps setup at SS in `func_aged`; every hold check
+  passes), electrical (slew) and ir; each miss stands in `signoff/pending`
+  with its figure, and 20 checks pass, among them equivalence, crossings,
+  clocks, power, mutants and the bench through the top.
+- Top (run 13): it has no route, GDS or sign-off run. Placed at -608.5 ps in `func_aged` at SS, worse than run 10's
   -308.8 ps. The two-stage grant removed the pick loop, but the grant still
   updates all 64 queues in one cycle, and without timing-driven placement,
   which did not finish at the top, the order unit spreads over its fence.
@@ -75,12 +80,12 @@ section Targets, and the figures from the runs named in the last column
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank |
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
-| Setup and hold after routing, all modes | 0 ps | no whole sign-off run yet | |
-| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | not run on routed levels | |
-| Static IR drop | 2% (0.5% bank, 1.5% top) | no whole sign-off run yet | |
-| SLVT share of cells | at most 35% | 6.3% after the bank's clock tree | `scripts/check_cells.py`, run 12 |
-| Hold-buffer area | at most 10% | 6.8% after the bank's clock tree | run 12, `scripts/check_cells.py` |
-| Clock nets above the leaf below their layers | 0 | not run on a routed level | |
+| Setup and hold after routing, all modes | 0 ps | bank: setup -19.8 ps at SS in `func_aged` (missed), hold met in every mode and corner; top: not routed | bank sign-off, run 12 |
+| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | not run: the own check needs the routed top | |
+| Static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.77% VDD, 1.82% VSS (missed) | bank sign-off, run 12 |
+| SLVT share of cells | at most 35% | bank 6.3% routed | `scripts/check_cells.py`, run 12 |
+| Hold-buffer area | at most 10% | bank 6.8% routed | `scripts/check_cells.py`, run 12 |
+| Clock nets above the leaf below their layers | 0 | bank 10 of 241 (missed) | `scripts/check_clocks.py layers`, run 12 |
 
 ## Use
 
