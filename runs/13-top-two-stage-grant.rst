@@ -79,9 +79,11 @@ Clock tree and repair
 ---------------------
 
 With propagated clocks and before any repair, the worst setup slack after
-the tree was -723.6 ps over 2,911 endpoints, led by the clock gates whose
-enables come from ports (``u_commit.u_port_gate``, ``u_ingress.u_ing_gate``)
-and then by the grant broadcast:
+the tree was -723.6 ps over 2,911 endpoints, led by the enables of the
+clock gates of the commit port and the ingress registers
+(``u_commit.u_port_gate``, ``u_ingress.u_ing_gate``), which are checked
+against the gates' own clock, earlier than the registers' by the gated
+tree, and then by the grant broadcast:
 
 .. code-block:: text
 

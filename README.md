@@ -42,16 +42,15 @@ that gave them, and `runs/runs.rst` lists every run.
   passes), electrical (slew) and ir; each miss stands in `signoff/pending`
   with its figure, and 20 checks pass, among them equivalence, crossings,
   clocks, power, mutants and the bench through the top.
-- Top (run 13): it has no route, GDS or sign-off run. Placed at -608.5 ps in `func_aged` at SS, worse than run 10's
-  -308.8 ps. The two-stage grant removed the pick loop, but the grant still
+- Top (run 13): it has no route, GDS or sign-off run. Placed at -608.5 ps
+  in `func_aged` at SS, worse than run 10's -308.8 ps. The two-stage grant removed the pick loop, but the grant still
   updates all 64 queues in one cycle, and without timing-driven placement,
   which did not finish at the top, the order unit spreads over its fence.
-  After the tree the worst paths are that broadcast and the clock gates whose
-  enables come straight from `cmt_ready` and the ingress (-723.6 ps before
-  repair). Setup and hold repair could not be bounded at the top, so it goes
+  After the tree the worst paths are that broadcast and the enables of the
+  clock gates of the commit port and the ingress registers, which the gates
+  need before their own early clock (-723.6 ps before repair). Setup and hold repair could not be bounded at the top, so it goes
   to routing unrepaired. The next RTL change is a grant whose queue update is
-  registered in the queue's own logic, and clock-gate enables taken from
-  registers.
+  registered in the queue's own logic, and earlier clock-gate enables.
 - The project's own checks exist and are seen to fail on bad inputs
   (`tests/`): flat timing across both levels, clock insertion and skew,
   clock layers, SLVT share, hold-buffer area, starting utilization, the
