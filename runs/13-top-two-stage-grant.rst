@@ -100,8 +100,11 @@ capture periods at the top, the repair still read -834 ps on
 ``u_config.page_low[19]/SI`` after 7,000 buffers. The top therefore goes to
 routing without timing repair (``flow/iwt_top/no_repair.tcl``), and its
 misses are left for sign-off to report. Scan enable, which the tree drove at
--612 ps into the clock gates' SE pins at the functional period, takes the
-scan paths' multicycle in the flow's own mode.
+-612 ps into the clock gates' SE pins at the functional period of the
+flow's own mode, had been given the scan paths' multicycle for the repair;
+with repair off that setting was dropped again. The common post-tree script
+still counts its scan hold multicycle in launch periods, which is wrong
+where a chain crosses from ``clk`` to ``cfg_clk``.
 
 Global routing
 --------------
