@@ -119,15 +119,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sha $(TOP
 include flow/iwt_top/route.mk
 $(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/common/incremental_route.tcl flow/iwt_top/route.mk flow/iwt_top/hold.mk flow/iwt_top/global_route.tcl flow/iwt_top/no_repair.tcl))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
-	$(TOP_ORFS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/iwt_top/global_route.tcl \
 	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(TOP_SKIP_ANTENNA_REPAIR) \
 	    SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) do-5_1_grt
 
 include flow/iwt_top/detail.mk
-$(eval $(call content_stamp,top-route,flow/iwt_top/detail.mk))
+$(eval $(call content_stamp,top-route,flow/iwt_top/detail.mk flow/iwt_top/route.mk))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
-	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish

@@ -2,7 +2,7 @@
 # detail.mk : top detailed routing rounds
 # ---------------------------------------------------------------------------
 
-# The top's global route still overflows, so the first pass bounds the
-# detailed router's rounds as the bank's does, and the layout comes out with
-# the violations that remain
-TOP_DETAIL_ROUNDS := 3
+# The top's global route still overflows, so the first pass takes only the
+# detailed router's initial route, and the layout comes out with the
+# violations that remain. The bank's initial route alone took 20 minutes.
+TOP_DETAIL_ROUNDS := 0
