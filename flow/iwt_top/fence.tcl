@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 # the spine, so the unit is fenced where the spine meets the channel,
 # between its two register files. The flip sequencer joins it, because its
 # broadcast register starts the unit's event compare. The fence is as high
-# as the spine and as wide as the cells need at the fence density. Other
+# as the band between the files and as wide as the cells need at the fence
+# density. Other
 # cells may enter it, since repair buffers on nets through it join no group.
 # At a density of 0.55 the fence overflowed global routing by 184,217, most
 # of it over the fence, so the unit is spread to 0.40.
@@ -17,10 +18,13 @@ set block [ord::get_db_block]
 set fence_density 0.40
 set fenced {u_order/* u_flip_seq/*}
 
+# The fence spans the band between the two register files' outer edges
 set south_bank [find_instance iwt_bank *u_bank0]
 set north_bank [find_instance iwt_bank *u_bank3]
-set spine_low    [microns [[$south_bank getBBox] yMax]]
-set spine_high   [microns [[$north_bank getBBox] yMin]]
+set links_low  [find_instance fakeregfile_128x64 *u_links_low*]
+set links_high [find_instance fakeregfile_128x64 *u_links_high*]
+set band_low     [microns [[$links_low getBBox] yMin]]
+set band_high    [microns [[$links_high getBBox] yMax]]
 set channel_low  [microns [[$south_bank getBBox] xMax]]
 set channel_high [microns [[$north_bank getBBox] xMin]]
 
@@ -42,19 +46,18 @@ if {[llength $members] == 0} {
 }
 
 # The register files inside the box take room from the cells
-set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-set height [expr {$spine_high - $spine_low - 2 * $row_height}]
+set height [expr {$band_high - $band_low}]
 set width  [expr {$area / $fence_density / $height}]
 set centre [expr {($channel_low + $channel_high) / 2}]
-foreach links [list [find_instance fakeregfile_128x64 *u_links_low*] [find_instance fakeregfile_128x64 *u_links_high*]] {
+foreach links [list $links_low $links_high] {
     set box [$links getBBox]
     set width [expr {$width + [microns [$box getDX]] * [microns [$box getDY]] / $height / 2}]
 }
 
 set left   [expr {$centre - $width / 2}]
 set right  [expr {$centre + $width / 2}]
-set bottom [expr {$spine_low + $row_height}]
-set top    [expr {$spine_high - $row_height}]
+set bottom $band_low
+set top    $band_high
 
 set region [odb::dbRegion_create $block order_fence]
 $region setRegionType INCLUSIVE

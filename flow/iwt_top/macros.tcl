@@ -67,6 +67,12 @@ set channel_gap 4.32
 # or cut_rows leaves a part row under the bank
 set side_gap [expr {ceil(2 * $::env(MACRO_ROWS_HALO_Y) / $row_height) * $row_height}]
 
-place_at $links_low [expr {$channel_high + $channel_gap}] [expr {$spine_low + $side_gap}] R0
+# The files bound a band of 75 um at the spine's middle, which holds the
+# order unit, so that the unit stays as compact as on the narrower spine
+set order_band 75.0
+set band_low  [expr {floor((($spine_low + $spine_high - $order_band) / 2 - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+set band_high [expr {$band_low + ceil($order_band / $row_height) * $row_height}]
+
+place_at $links_low [expr {$channel_high + $channel_gap}] [expr {$band_low + $side_gap}] R0
 place_at $links_high [expr {$channel_low - $channel_gap - [macro_width $links_high]}] \
-    [expr {$spine_high - $side_gap - [macro_height $links_high]}] MY
+    [expr {$band_high - $side_gap - [macro_height $links_high]}] MY

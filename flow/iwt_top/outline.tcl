@@ -8,8 +8,11 @@ lassign $argv area bank_lef
 set site_width    0.054
 set row_height    0.270
 set core_margin   1.080
-set spine_height  75.0
-set channel_width 14.0
+# The spine and channel were 75 and 14 um for a top of 18,000 cells. The
+# top holds about 94,000 after placement, and at 75 um global routing
+# overflowed by 361,184 over the whole cross, so both are widened.
+set spine_height  150.0
+set channel_width 20.0
 
 # Bank outline
 set file [open $bank_lef]
