@@ -2,6 +2,8 @@
 # eco.tcl : bank repair and reroute on the routed database
 # ---------------------------------------------------------------------------
 
+source $::env(PLATFORM_TCL)
+
 # ---------------------------------------------------------------------------
 # Libraries, layout and parasitics
 # ---------------------------------------------------------------------------
@@ -82,16 +84,42 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# The check also loads the database's guides as global routes, which the
+# estimates of changed nets are built on
+if {![grt::have_routes]} {
+    utl::error FLW 955 "no global routes in $::env(ECO_SOURCE)"
+}
+
+# Nets keep their extracted parasitics until a repair changes them, and a
+# changed net is then estimated from its global route
+est::set_parasitics_src detailed_routing
+
+# The scan enable is held low in func_aged, and repair_design passes over a
+# held net. It is released for the slew repair, because sign-off checks the
+# slew of the scan enable tree in every mode.
+unset_case_analysis [get_ports scan_en]
+
+# A second pass repairs the nets whose first buffering was judged on a
+# shorter wire than the global route then gave them
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 
-# Hold is repaired only where the setup and slew repair broke it, and then
-# to the flow's margin
+# Buffer removal merges nets that the incremental global route of a database
+# read from disk does not hold, which stops the repair with GRT-0013
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+
+# Hold is repaired only where either corner reads less than the flow's margin
 report_worst_slack -min -digits 2
-if {[worst_slack -min] < 0} {
+if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
+
+report_worst_slack -max -digits 2
+report_tns -digits 2
+report_worst_slack -min -digits 2
+report_check_types -max_slew -max_capacitance -violators -digits 2 > $::env(REPORTS_DIR)/eco_repaired_drv.rpt
 
 # ---------------------------------------------------------------------------
 # Legalisation of new and resized cells
@@ -152,9 +180,52 @@ global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE)
 # Detailed route
 # ---------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(ECO_DETAIL_ROUNDS) -verbose 1
+# The router is stepped one round at a time, so that it stops once a round
+# leaves no fewer violations than the round before. Its initial round keeps
+# every net that still has wires and routes the others, and it collects the
+# violations left in the layout. The search-and-repair rounds that follow
+# use the costs of the router's own schedule, raised every seven rounds.
+proc route_rounds {rounds} {
+    detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+    drt::step_dr 7 0 3 8 0 8 0.95 3 1
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 951 "new nets routed, $violations violations"
+    for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
+        set stage [expr {min(($round - 1) / 7, 2)}]
+        set offset [expr {-(($round - 1) % 7)}]
+        drt::step_dr 7 $offset 8 [expr {8 << $stage}] 32 [expr {8 * ($stage + 2)}] 0.95 0 0
+        set remaining [detailed_route_num_drvs]
+        utl::info FLW 952 "search and repair round $round, $remaining violations"
+        if {$remaining >= $violations} {
+            set violations $remaining
+            break
+        }
+        set violations $remaining
+    }
+    drt::step_end
+    return $violations
+}
+
+# The initial round can stop with DRT-1231 on a pin of a net that kept its
+# wires (a pin without an access point inside its routing window). That net
+# then loses its wires as well, and the route starts again.
+for {set restart 0} {1} {incr restart} {
+    utl::teeStringBegin
+    set failed [catch {route_rounds $::env(ECO_DETAIL_ROUNDS)} result]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$restart >= $::env(ECO_ROUTE_RESTARTS) || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]
+        || [set iterm [$block findITerm $pin_name]] eq "NULL"} {
+        error $result
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 953 "[$net getName] rerouted whole after DRT-1231 on $pin_name"
+}
+utl::info FLW 954 "detailed route ended with $result violations"
 
 # ---------------------------------------------------------------------------
 # Fill, supplies and results
@@ -166,4 +237,4 @@ check_placement
 global_connect
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force [file rootname $::env(ECO_SOURCE)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
