@@ -129,8 +129,8 @@ $(eval $(call content_stamp,top-route,flow/iwt_top/detail.mk flow/iwt_top/route.
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) do-finish
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/iwt_top/final_report.tcl
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/iwt_top/final_report.tcl do-finish
 
 # The banks' cells come from the bank's own GDS
 BANK_GDS := $(abspath $(BUILD))/flow-bank/results/asap7/iwt_bank/base/6_final.gds

@@ -1,0 +1,65 @@
+=================================
+Run 15: Top on the Widened Cross
+=================================
+
+The top's floorplan was redrawn for its real size (run 14): the spine is
+150 um high and the channel 20 um wide (``flow/iwt_top/outline.tcl``), and
+global placement aims at a density of 0.36 (``flow/iwt_top/place.mk``). The
+order unit and its two register files keep a 75 um band at the spine's
+middle (``flow/iwt_top/macros.tcl``, ``flow/iwt_top/fence.tcl``), so its
+fence is 157.3 by 70.7 um as before. The netlist is run 13's, and the bank's
+views are those of the routed bank (run 12). The top was placed, given its
+clock tree without repair, routed globally with three overflow rounds and
+detailed-routed with one repair round (``make top-gds``).
+
+Placement and global routing
+----------------------------
+
+Placement reports, ``make top-timing`` and ``flow/iwt_top/regions.tcl``:
+
+========================= ================ ================
+Figure                    Run 13/14        Run 15
+========================= ================ ================
+spine by channel (um)     75 by 14         150 by 20
+die (um)                  268.9 by 324.5   274.9 by 399.6
+cross utilization         60.5%            31.8%
+standard cells            94,278           98,587
+standard-cell area (um2)  13,527.6         13,828.8
+placed WNS (ps)           -608.5           -498.5
+placed TNS (ps)           -583,410         -375,540
+global-route overflow     361,184          13,063
+global-route wirelength   1,833,448 um     \-
+========================= ================ ================
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1224334        609899           49.81%             8 /  0 / 3068
+   M3             1634236        914430           55.95%             1 /  9 / 1111
+   M4             1246259        530788           42.59%             7 /  0 / 6308
+   M5             1212275        444631           36.68%             1 /  6 / 247
+   M6              773785        247236           31.95%             5 /  1 / 1437
+   M7              781592        106108           13.58%             1 /  4 / 892
+   Total          6872481       2853092           41.51%            23 / 20 / 13063
+
+The placed worst path is still inside the order unit (``u_order/read_queue_a``),
+from the grant through the 64 queues' next-state select.
+
+With propagated clocks and no repair the flow read -727.9 ps after the
+tree (TNS -1,153,360 ps) and -1,101.2 ps after global routing (TNS
+-8,293,280 ps). These are the flow's own figures before any setup repair,
+which the top does not run (run 13).
+
+Detailed routing
+----------------
+
+The initial route and one repair round took 93 minutes on eight threads
+and 29.7 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 89299.
+   [INFO DRT-0199]   Number of violations = 50701.
+
+The layout therefore goes to GDS and sign-off with 50,701 routing
+violations, as a first full pass.
