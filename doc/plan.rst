@@ -646,15 +646,15 @@ because global routing overflowed there once scan was in.
 10.2 Top
 --------
 
-The top is a nearly square die with the four banks in its quadrants: banks 0
+The top is a die with the four banks in its quadrants: banks 0
 and 1 in the south, placed R0, and banks 2 and 3 in the north, placed MX, so
 that every bank's port edge faces the spine. The core is two banks and a
-14 um vertical channel wide and two banks and a 75 um horizontal spine high,
-about 266.7 by 322.3 um. Ingress stands at the spine's west end beside the
+20 um vertical channel wide and two banks and a 150 um horizontal spine
+high, 272.8 by 397.4 um. Ingress stands at the spine's west end beside the
 ``d2h_`` pins and the commit unit at its east end beside the ``cmt_`` pins,
-with the order unit at the centre. The two register files stand at the
-spine's north and south sides, apart in x, so that no vertical cut crosses
-both. The snoop arbiter is at the channel's north end beside the ``snp_``
+with the order unit at the centre. The two register files bound a band of
+75 um at the spine's middle, one on each side of the channel, so that no
+vertical cut crosses both. The snoop arbiter is at the channel's north end beside the ``snp_``
 pins, and the configuration block at its south end beside the ``cfg_`` pins.
 Standard cells are placed only in the cross, which has rows throughout,
 because the 80 ps transition limit needs repeaters on every long net.
@@ -666,7 +666,8 @@ spread along the spine among the ingress and commit datapaths, and its
 worst path carries 30 repeaters. It is therefore synthesized as a module of
 its own, with the flip sequencer whose broadcast register starts its event
 compare, and both are fenced during global placement in a box as high as
-the spine and centred on the channel, sized for a cell density of 0.40. The
+the band between the register files and centred on the channel, sized for a
+cell density of 0.40. The
 fence is removed before legalisation, because repair buffers on nets through
 it belong to no group.
 
@@ -675,10 +676,13 @@ in the Statement of Work, section Size estimates. The top holds 13,338
 flops, most of
 them in the six-line ingress buffer, the seven-line commit buffer and the
 port and pipeline registers of the 512-bit line, and its first synthesis
-gives 55,071 cells and 8,134 um2 of standard cells. The cross of about
-23,495 um2 is about 40% full at the floorplan and 48 to 50% after placement
-and repair, before scan and the clock tree. The die is 268.92 by 324.54 um,
-an aspect of 1.21.
+gives 55,071 cells and 8,134 um2 of standard cells. Placed with scan,
+the top holds about 94,000 cells and 13,500 um2, and on a cross of a 75 um
+spine and a 14 um channel (60.5% full) global routing overflowed by 361,184
+over the whole cross. The spine and the channel were therefore widened to
+150 and 20 um, which gives a cross of 45,810 um2, 31.8% full after placement
+at a placement density of 0.36, and an overflow of 13,063. The die is 274.91
+by 399.60 um, an aspect of 1.45.
 
 11. Clocks, Power and Layers
 ============================
