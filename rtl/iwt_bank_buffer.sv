@@ -89,13 +89,28 @@ module iwt_bank_buffer
     .read_node   (read_node)
   );
 
+`ifndef SYNTHESIS
+  // Checks wait for an edge that samples the reset low. The reset tree's
+  // flops have no reset, so rst_n can read high over arbitrary state at
+  // the first edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The order unit keeps grant reads off the write cycles, so a collision
   // is a fault of the top and is not arbitrated here.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(write_valid && read_valid));
     end
   end
+`endif
 
   // ==========================================================================
   // Return registers

@@ -240,11 +240,26 @@ module iwt_bank_tracker
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks wait for an edge that samples the reset low. The reset tree's
+  // flops have no reset, so rst_n can read high over arbitrary state at
+  // the first edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(|(alloc_select & live)));
       assert (!(|(grant_select & ~live)));
     end
   end
+`endif
 
 endmodule

@@ -139,12 +139,27 @@ module iwt_commit
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks wait for an edge that samples the reset low. The reset tree's
+  // flops have no reset, so core_rst_n can read high over arbitrary state at
+  // the first edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Grant credits keep a free slot for every return
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (reset_seen && core_rst_n) begin
       assert (!(merged_valid && !port_load && buffer_count == COUNT_W'(BUFFER_ENTRIES)));
     end
   end
+`endif
 
   // ==========================================================================
   // Node check and entry free
