@@ -36,8 +36,9 @@ No. Failing case                                        Severity Fix            
     commit before W2.                                            hits.
 4   An enqueue behind a tail whose link row is read in  high     No valid bit in link rows; a node has a successor    bench ``test=lists``; pipeline model
     the same cycle returns the old row, so a node is             only when it is not the tail; an enqueue whose old   ``model/iwt_pipeline.m``
-    lost or a stale successor is granted.                        tail is the head, or whose row is being read,
-                                                                 loads the successor register directly.
+    lost or a stale successor is granted.                        tail is the head loads the successor register
+                                                                 directly, and one in the cycle of its tail's grant
+                                                                 starts that row's read.
 5   With ``cmt_ready`` low a granted device-bias write  high     Only ungranted entries are held and classified       bench ``test=flip``; message model
     to page P waits in the commit buffer while a flip            again; a flip completes when every line granted      ``model/iwt_messages.m``
     of P to host bias completes.                                 before its broadcast has left the commit port.

@@ -141,9 +141,9 @@ queue and 64 queue figures are printed by the testbench's own runs.
 Queues Writes per 1000 cycles
 ====== ==========================
 1      442.5
-3      897
-4      933.5
-8      995.5
+3      893
+4      930
+8      992.5
 64     1000
 ====== ==========================
 

@@ -135,8 +135,9 @@ Edge  Level Register loaded
 5     bank  entry state, last-writer bits, line, byte-enable and tag SRAM write; ``ord_ready``
 6     top   ready event registered in the order unit
 7     top   pick registers, one candidate queue for each bank
-8     top   grant registers (``ord_grant``)
+8     top   grant registers (``ord_grant``); granted bank and candidate bits of the update
 9     bank  grant registered; data, byte-enable and tag SRAM read address presented
+9     top   granted queue's head and successor registers, from its own registered bits
 10    bank  SRAM read
 11    bank  ``ret_`` registers
 12    top   return registered in the commit unit
@@ -148,7 +149,10 @@ The latency from the cycle in which ``d2h_valid`` is high to the cycle in which
 the Statement of Work, section Fixed latencies. Every path that crosses a
 partition boundary starts and ends at a register. The pick stage at edge 7
 took one of the two spare cycles, because the order unit's grant loop did not
-fit one cycle once the unit was spread for routing (section 6.2).
+fit one cycle once the unit was spread for routing (section 6.2). The queue
+update at edge 9 is off the write's path and adds no cycle to it. It keeps
+the grant decision away from the queue registers, which are spread across
+the unit.
 
 4.2 Bank SRAM cycles
 --------------------
@@ -353,45 +357,75 @@ An enqueue in the cycle after its allocation puts the node at the queue's
 tail. It writes the link row of the old tail, unless the queue was empty.
 A node has a successor only when it is not its queue's tail, so rows carry no
 valid bit and a reused node's old row is never followed. The enqueue is
-applied to the queue as that cycle's grant or refill leaves it: the node
-goes into the first of the head and successor registers that has nothing
-coming, and otherwise only the old tail's row is written. The successor
-register is loaded directly from the enqueue when the old tail is the head,
-or when the old tail's row is being read in that cycle.
-
-A grant moves the successor into the head and starts a read of the new
-head's link row, unless the new head is the tail. The row is read at the edge
-after the grant, and the successor register is loaded from it one edge later.
-A grant in the cycle in which that row is still on its way moves the
-arriving row into the head. A grant that needs a read waits in the cycle in
-which the arriving row starts its own read.
+applied to the queue as that cycle's update or arriving row leaves it: the
+node goes into the head register of an empty queue, into the successor
+register of a head that has no successor and none coming, and otherwise only
+the old tail's row is written.
 
 The order unit keeps a ready bit for every node, because events arrive for
 nodes further down a queue than its head and successor.
 
-A grant takes two cycles. In the first, each bank has a round-robin picker
-over the queues whose head lies in that bank and was ready at the previous
-edge or is named by an event in this cycle. The queues picked at the
-previous edge are left out, and each picker loads its choice, the queue and
-its head node, into a candidate register. In the second cycle one candidate
-is granted, taken in turn from the bank after the last grant, when:
+A grant passes three stages, listed below. Each queue register is loaded
+from the queue's own registered bits, so the grant decision reaches only the
+grant outputs, the read registers and the registers of the update.
+
+====== ====== ===============================================================
+Cycle  Stage  Action
+====== ====== ===============================================================
+G - 1  pick   each bank's picker loads one candidate, the queue and its node
+G      grant  one candidate is granted, the grant outputs are loaded, and the
+              granted bank, every queue's candidate bit and the read of the
+              new head's link row are registered
+G + 1  update the granted queue moves its successor into its head and takes
+              its grant ticket
+====== ====== ===============================================================
+
+In the pick cycle each bank has a round-robin picker over the queues whose
+head lies in that bank and was ready at the previous edge. The queues picked
+at the previous edge are left out. A queue in its update cycle offers its
+successor in place of its head, when the successor's ready bit is set. A
+head named by an event in this cycle is taken ahead of the picker's choice,
+with the event's node, so that the event compare reaches neither the
+pickers nor their node selects. In the grant cycle one candidate is
+granted, taken in turn from the bank after the last grant, when:
 
 - its bank received no allocation at the previous edge (section 4.2);
-- it needs no link read while a chain read is due at the next edge;
 - the commit buffer has a free credit; there are eight credits, one for each
   of the seven buffer entries and the commit port register, and a credit
   returns when a line leaves the commit port;
 - no bias flip is between its broadcast and the last bank's ``flp_done``.
 
-A candidate's head cannot change before the grant, because only a grant
-moves a valid head. A queue granted in one cycle was a candidate and is not
-picked in that cycle, so it is never granted in two consecutive cycles, and
-a single long queue alone sustains at most half a line per cycle. The rate
-of one line per cycle needs writes spread over two or more queues, as a DMA
+The grant also starts the read of the link row of the node that becomes the
+head, unless that node stays the tail. The node is the successor in its
+register, or else the row that arrives in the grant cycle, which fills the
+successor register at that edge. An enqueue in the grant cycle makes that
+node's row worth reading, because the node is then no longer the tail. The
+row is read at the edge after the grant and arrives in the next cycle, the
+first in which the queue can be granted again. A row therefore never arrives
+for a queue in its update cycle, at most one read starts at each edge, and
+the read port is never contended. The queue of the read and that queue's
+tail are registered with the read, so that each queue sees the row arrive
+from a register bit of its own and the tail compare needs no select over the
+queues.
+
+In the update cycle the queue's candidate bit and the registered grant of its
+head's bank select the queue's next state. The queue also takes its grant
+ticket and clears its release flag. An enqueue or a row that arrives in the
+grant cycle is applied to the queue as it stood, and the update to the
+result. An enqueue in the update cycle is applied to the queue as the update
+leaves it. Events are not compared against the successor register, so the
+new head takes the ready bit of its node and the events of the update cycle.
+
+A candidate's head cannot change before the grant, because only an update
+moves a valid head. Until its update the queue still shows the granted head,
+so it is left out of the release, and it is not a candidate, so it cannot be
+granted again. A queue is never granted in two consecutive cycles, and a
+single long queue alone sustains at most half a line per cycle. The rate of
+one line per cycle needs writes spread over two or more queues, as a DMA
 stream spreads them. An allocation that blocks a candidate blocks only its
 own bank, so another bank's candidate can take the cycle. The pick has no
-path from the grant of its own cycle, and the grant none from the pick,
-which splits the loop that runs through the queue registers.
+path from the grant of its own cycle, and the grant none from the pick or to
+any queue register, which keeps the grant off the wires across the unit.
 
 Ready events from the banks set a ready bit for the node. At a flip broadcast
 every ready bit is cleared, and events from a bank are ignored up to and
@@ -401,7 +435,9 @@ still-ready entry again after it.
 A queue whose head is not ready and whose grants in flight are zero sends one
 ``ord_release`` for its head. The message is sent again after each flip
 whose last ``flp_done`` has arrived, and no release is sent between a flip's
-broadcast and that point.
+broadcast and that point. The head's ready bit is taken from the previous
+edge, so a head whose event arrives in the cycle of the release is released
+too. The bank ignores a release for an entry that is not held.
 
 6.3 Commit unit
 ---------------
@@ -547,9 +583,10 @@ Model            Size                                          Result
                  on 2 pages, flips of one page to either bias  liveness proved
                  or refused, 2 snoops outstanding in any
                  order, 2 commit credits, backpressured port
-``iwt_pipeline`` cycle by cycle: 2 banks of 2 and 1 entries,   398,932 states in 76 s, no error,
-                 2 queues, 3 lines, link rows with their read  liveness proved
-                 latency, head, successor and tail registers
+``iwt_pipeline`` cycle by cycle: 2 banks of 2 and 1 entries,   275,792 states in 83 s on 2
+                 2 queues, 3 lines, link rows with their read  threads, no error, liveness proved
+                 latency, pick, grant and update stages, head,
+                 successor and tail registers, ready bits
 ================ ============================================= ==================================
 
 The message model checks that at most one live entry of a line holds the
@@ -559,7 +596,9 @@ write, that queue and line order hold at the commit port, that no write to a
 page commits without its own snoop while the host may hold the line, and
 that every accepted write commits. The pipeline model checks queue order,
 line order, that no stale link row is followed after a node is reused, and
-that no node is lost.
+that no node is lost. It also checks that a granted queue keeps its head
+until its own update, is neither picked nor granted before it, and has the
+new head's row read unless that node is the tail.
 
 9.2 Counterexamples and the rules they added
 --------------------------------------------
@@ -581,12 +620,16 @@ No. Counterexample                                               Rule added
 3   A refused flip clears the top's ready bits, but the bank     ``reported`` is cleared with every ``flp_done``,
     keeps ``reported`` set, and a ready write on another page    refused or not (section 5.6).
     is never reported again.
-4   A grant while the successor register is being refilled       The head takes the arriving row, and a grant
-    drops the head and loses the rest of the queue.              that needs a read waits for the read port
-                                                                 (section 6.2).
-5   An enqueue in the cycle of the head's grant finds neither    The enqueue is applied to the queue as the
-    register free and is lost.                                   cycle's grant leaves it (section 6.2).
+4   A grant in the cycle in which the successor's row arrives    The grant takes the arriving node as the new
+    starts no read of the next row, and the rest of the queue    head and reads its row (section 6.2).
+    is lost.
+5   An enqueue in the cycle of the head's update finds neither   The enqueue is applied to the queue as the
+    register free and is lost.                                   update leaves it (section 6.2).
 === ============================================================ ===============================================
+
+The pipeline model can also switch off the row read that an enqueue in the
+grant cycle starts (section 6.2). The enqueued node is then written only
+into the row of a successor that was the tail, and that row is never read.
 
 Each counterexample is a testbench case, and each was seen to fail on a copy
 of the RTL without its rule: counterexamples 1 and 2 in ``test=flip`` (an old
@@ -594,8 +637,9 @@ response held back across a flip to host bias and to device bias),
 counterexample 3 in ``test=errors`` (a refused flip while device-bias writes
 wait behind a low ``cmt_ready`` and behind held heads), and counterexamples
 4 and 5 in ``test=lists`` (one queue granted back to back across the banks,
-the read-port wait with two queues, and enqueues around the head's grant in
-one- and two-node queues).
+two such queues answered a few cycles apart, and enqueues around the head's
+grant in one- and two-node queues). The failures of counterexamples 4 and 5
+were seen with the grant that moved its queue's head at the grant edge.
 
 9.3 What the models leave out
 -----------------------------
@@ -607,17 +651,23 @@ returns a line in the step of its grant, keeps at most one ready event per
 bank on its way, and leaves out the ingress buffer, D2H and bank snoop
 credits, the bias-cache set geometry (refusal is a free choice),
 ``cfg_snoop_all``, resets and byte enables. The pipeline model leaves out
-flips, holds and releases, snoop ids and commit credits, and treats the two
-link register files as one. With three nodes the read-port wait of rule 4
-cannot occur, so it is not exercised there; the two-queue case of
-``test=lists`` exercises it.
+flips, holds, snoop ids and commit credits, and treats the two link register
+files as one. It checks only that a release never names a granted head.
+Without flips a granted head is always ready, so the rule that leaves a queue
+out of the release until its update is not exercised.
 
-Two bypasses of the plan are never used, as the models' cover statements
-show. The same-cycle grant and match bypass of section 5.3 cannot occur,
-because the SRAM rule of section 4.2 keeps a grant out of the cycle in which
-it would meet a line match. The enqueue bypass for a row being read cannot
-occur either, because a read starts only for a head that is not the tail.
-Both are kept in the RTL as cheap protection.
+With three nodes the node that a row brings in a grant cycle is always its
+queue's tail. The read of that node's row (counterexample 4), an enqueue in
+a cycle in which a row arrives, and an enqueue in an update cycle while the
+new head's row is read need four nodes, which do not fit the time limit. A
+run with two entries in each bank covers all three, and shows the failure
+of counterexample 4 with its rule switched off. With the rules on it finds no
+error in 17,769,981 states in 2124 s on 2 threads, but its liveness proof
+did not finish.
+
+The same-cycle grant and match bypass of section 5.3 is never used, because
+the SRAM rule of section 4.2 keeps a grant out of the cycle in which it would
+meet a line match. It is kept in the RTL as cheap protection.
 
 The models assume that the host may cache a page's lines from the completion
 of a flip to host bias until a flip to device bias starts, and that software

@@ -13,16 +13,18 @@ const
   QUEUES  : 2;
   LINES   : 3;
 
-  -- A head granted while its successor is still being read from the link
-  -- rows loses the rest of its queue. Either the grant waits for the
-  -- successor register, or the head register takes the read data. With both
-  -- false the failing case appears.
-  GRANT_WAITS_FOR_SUCCESSOR : false;
-  HEAD_TAKES_REFILL         : true;
+  -- A grant in the cycle in which its queue's row arrives must read the
+  -- arriving node's row, or the nodes behind it are lost. Set to false to
+  -- see the failing case.
+  GRANT_READS_ARRIVING_ROW : true;
 
-  -- An enqueue that looks at the queue registers as they were before a grant
-  -- of the same cycle loses its node. Set to false to see the failing case.
-  ENQUEUE_SEES_GRANT        : true;
+  -- An enqueue in the grant cycle makes the new head a non-tail, so its row
+  -- must be read. Set to false to see the node lost.
+  ENQUEUE_STARTS_READ      : true;
+
+  -- An enqueue in the update cycle that looks at the queue as it was before
+  -- the update loses its node. Set to false to see the failing case.
+  ENQUEUE_SEES_UPDATE      : true;
 
 -- ===========================================================================
 -- Types
@@ -40,6 +42,8 @@ type
     valid : boolean;
     node  : node_t;
   end;
+
+  events_t : array[bank_t] of node_reg_t;
 
   stage_t : record
     valid : boolean;
@@ -60,43 +64,60 @@ type
   end;
 
   queue_regs_t : record
-    head_valid   : boolean;
-    head_pending : boolean;
-    head         : node_t;
-    succ_valid   : boolean;
-    succ         : node_t;
-    tail         : node_t;
+    head_valid : boolean;
+    head       : node_t;
+    head_ready : boolean;
+    succ_valid : boolean;
+    succ       : node_t;
+    succ_ready : boolean;
+    tail       : node_t;
+  end;
+
+  candidate_t : record
+    valid : boolean;
+    queue : queue_t;
+    node  : node_t;
+  end;
+
+  granted_t : record
+    valid : boolean;
+    bank  : bank_t;
   end;
 
   link_read_t : record
     valid : boolean;
     queue : queue_t;
     row   : node_t;
+    tail  : node_t;
     data  : node_t;
   end;
 
   hardware_t : record
     -- Ingress
-    free       : array[node_t] of boolean;
-    ing        : stage_t;
+    free        : array[node_t] of boolean;
+    ing         : stage_t;
 
     -- Banks
-    b0         : stage_t;
-    b1         : stage_t;
-    tracker    : array[node_t] of tracker_entry_t;
-    ready_out  : array[bank_t] of node_reg_t;
-    grant_bank : node_reg_t;
-    sram_out   : node_reg_t;
-    ret        : node_reg_t;
+    b0          : stage_t;
+    b1          : stage_t;
+    tracker     : array[node_t] of tracker_entry_t;
+    ready_out   : events_t;
+    grant_bank  : node_reg_t;
+    sram_out    : node_reg_t;
+    ret         : node_reg_t;
 
     -- Order unit
-    ready_in   : array[bank_t] of node_reg_t;
-    ready      : array[node_t] of boolean;
-    queues     : array[queue_t] of queue_regs_t;
-    link       : array[node_t] of node_t;
-    read_addr  : link_read_t;
-    read_data  : link_read_t;
-    grant_top  : node_reg_t;
+    ready_in    : events_t;
+    ready       : array[node_t] of boolean;
+    queues      : array[queue_t] of queue_regs_t;
+    link        : array[node_t] of node_t;
+    candidate   : array[bank_t] of candidate_t;
+    grant_top   : node_reg_t;
+    granted     : granted_t;
+    offered     : array[queue_t] of boolean;
+    update_node : node_t;
+    read_addr   : link_read_t;
+    read_data   : link_read_t;
   end;
 
   -- Arrival order kept by the checker
@@ -137,64 +158,116 @@ end;
 -- Cycle inputs
 -- ===========================================================================
 
-function head_ready(q : queue_t) : boolean;
+function named(events : events_t; n : node_t) : boolean;
 begin
-  if !hw.queues[q].head_valid then return false; end;
-  if hw.ready[hw.queues[q].head] then return true; end;
-  alias event : hw.ready_in[bank_of(hw.queues[q].head)] do
-    return event.valid & event.node = hw.queues[q].head;
+  return events[bank_of(n)].valid & events[bank_of(n)].node = n;
+end;
+
+function is_candidate(q : queue_t) : boolean;
+begin
+  return exists b : bank_t do
+    hw.candidate[b].valid & hw.candidate[b].queue = q
   end;
 end;
 
-function refill_of(q : queue_t) : boolean;
-begin
-  return (hw.read_addr.valid & hw.read_addr.queue = q) |
-         (hw.read_data.valid & hw.read_data.queue = q);
-end;
-
--- Read data that lands in a waiting head starts a read of its own row.
-function chain_read_due() : boolean;
-begin
-  if !hw.read_data.valid then return false; end;
-  alias regs : hw.queues[hw.read_data.queue] do
-    return regs.head_pending & hw.read_data.data != regs.tail;
-  end;
-end;
-
-function grant_reads_link(q : queue_t) : boolean;
+-- The queue's candidate bit and the registered grant of its head's bank
+function updating(q : queue_t) : boolean;
 begin
   alias regs : hw.queues[q] do
-    if regs.succ_valid then
-      return regs.succ != regs.tail;
+    return hw.offered[q] & hw.granted.valid & regs.head_valid &
+           bank_of(regs.head) = hw.granted.bank;
+  end;
+end;
+
+function arriving(q : queue_t) : boolean;
+begin
+  return hw.read_data.valid & hw.read_data.queue = q;
+end;
+
+function enqueuing(q : queue_t) : boolean;
+begin
+  return hw.ing.valid & hw.ing.queue = q;
+end;
+
+-- Pick requests
+function offers(q : queue_t) : boolean;
+begin
+  alias regs : hw.queues[q] do
+    if updating(q) then
+      return regs.succ_valid & regs.succ_ready;
     end;
-    if hw.read_data.valid & hw.read_data.queue = q then
-      return hw.read_data.data != regs.tail;
-    end;
+    return regs.head_valid & regs.head_ready & !is_candidate(q);
+  end;
+end;
+
+function offer_node(q : queue_t) : node_t;
+begin
+  if updating(q) then
+    return hw.queues[q].succ;
+  end;
+  return hw.queues[q].head;
+end;
+
+function requests(b : bank_t; q : queue_t) : boolean;
+begin
+  return offers(q) & bank_of(offer_node(q)) = b;
+end;
+
+function event_offer(b : bank_t; q : queue_t) : boolean;
+begin
+  alias regs : hw.queues[q] do
+    return hw.ready_in[b].valid & regs.head_valid &
+           regs.head = hw.ready_in[b].node & !is_candidate(q) & !updating(q);
+  end;
+end;
+
+function has_choice(b : bank_t) : boolean;
+begin
+  if exists p : queue_t do event_offer(b, p) end then
     return false;
   end;
-end;
-
--- Grant rules of the order unit, with the bank's SRAM cycle rule
-function grant_allowed(q : queue_t) : boolean;
-begin
-  if !head_ready(q) then return false; end;
-  alias regs : hw.queues[q] do
-    if hw.ing.valid & bank_of(hw.ing.node) = bank_of(regs.head) then
-      return false;
-    end;
-    if GRANT_WAITS_FOR_SUCCESSOR then
-      if !regs.succ_valid & regs.head != regs.tail then return false; end;
-    end;
-    if HEAD_TAKES_REFILL then
-      if chain_read_due() & grant_reads_link(q) then return false; end;
-    end;
+  return exists p : queue_t do
+    exists r : queue_t do p != r & requests(b, p) & requests(b, r) end
   end;
-  return true;
 end;
 
-function any_grant_allowed() : boolean;
+-- A picker with two requests takes the pick. A queue offers one node, so
+-- with two queues at most one picker has a choice. Without one the pick is
+-- tied to the rule's own queue, so that no cycle is explored twice.
+function pick_allowed(pick : queue_t; tied : queue_t) : boolean;
 begin
-  return exists q : queue_t do grant_allowed(q) end;
+  if exists b : bank_t do has_choice(b) end then
+    return exists b : bank_t do has_choice(b) & requests(b, pick) end;
+  end;
+  return pick = tied;
+end;
+
+-- Grant rule of the order unit, with the bank's SRAM cycle rule
+function eligible(b : bank_t) : boolean;
+begin
+  return hw.candidate[b].valid & !(hw.ing.valid & bank_of(hw.ing.node) = b);
+end;
+
+function any_eligible() : boolean;
+begin
+  return exists b : bank_t do eligible(b) end;
+end;
+
+-- Lines of the queue's grants between its update and the free. The free
+-- comes before the line leaves the commit port, so the model releases at
+-- least as often as the hardware.
+function in_flight(q : queue_t) : boolean;
+begin
+  return (hw.grant_bank.valid & node_queue[hw.grant_bank.node] = q) |
+         (hw.sram_out.valid & node_queue[hw.sram_out.node] = q) |
+         (hw.ret.valid & node_queue[hw.ret.node] = q);
+end;
+
+function releases(q : queue_t) : boolean;
+begin
+  alias regs : hw.queues[q] do
+    return regs.head_valid & !regs.head_ready & !in_flight(q) & !hw.offered[q];
+  end;
 end;
 
 function any_free(l : line_t) : boolean;
@@ -243,7 +316,7 @@ begin
   undefine older_line[n];
 end;
 
--- A row that refills the successor names the node after the row's own node.
+-- An arriving row names the node after the row's own node
 procedure check_successor(q : queue_t; row : node_t; data : node_t);
 var found : boolean;
 begin
@@ -258,91 +331,166 @@ begin
   assert found "stale link row followed";
 end;
 
--- A row that refills the head names the oldest node of the queue.
-procedure check_head(q : queue_t; data : node_t);
+-- ===========================================================================
+-- Queue registers
+-- ===========================================================================
+
+procedure move_successor(var regs : queue_regs_t; ready : boolean);
 begin
-  assert arrival[q].count > 0 & arrival[q].nodes[0] = data "stale link row followed";
+  if regs.succ_valid then
+    regs.head := regs.succ;
+    regs.head_ready := regs.succ_ready | ready;
+  else
+    regs.head_valid := false;
+    undefine regs.head;
+    undefine regs.head_ready;
+    undefine regs.tail;
+  end;
+  regs.succ_valid := false;
+  undefine regs.succ;
+  undefine regs.succ_ready;
+end;
+
+procedure place(var regs : queue_regs_t; n : node_t; coming : boolean);
+begin
+  if !regs.head_valid then
+    regs.head_valid := true;
+    regs.head := n;
+    regs.head_ready := false;
+  elsif !regs.succ_valid & !coming then
+    regs.succ_valid := true;
+    regs.succ := n;
+    regs.succ_ready := false;
+  end;
+  regs.tail := n;
 end;
 
 -- ===========================================================================
 -- Clock
 -- ===========================================================================
 
-procedure start_read(q : queue_t; row : node_t);
-begin
-  assert !hw.read_addr.valid "two link reads in one cycle";
-  hw.read_addr.valid := true;
-  hw.read_addr.queue := q;
-  hw.read_addr.row := row;
-end;
-
 -- Every register is loaded from the values before the edge, held in now.
-procedure clock(grant : boolean; grant_queue : queue_t;
+-- The cycle's decisions are taken from hw before any register is written.
+procedure clock(grant : boolean; grant_bank : bank_t;
+                pick_queue : queue_t;
                 alloc : boolean; alloc_queue : queue_t; alloc_line : line_t;
                 b1_device : boolean; response : response_t);
-var now      : hardware_t;
-var taken    : boolean;
-var hit      : boolean;
-var hit_node : node_t;
-var new_node : node_t;
-var picked   : boolean;
-var q        : queue_t;
-var n        : node_t;
+var now        : hardware_t;
+var update     : array[queue_t] of boolean;
+var arrive     : array[queue_t] of boolean;
+var enqueue    : array[queue_t] of boolean;
+var candidate  : array[queue_t] of boolean;
+var pick       : array[bank_t] of candidate_t;
+var next       : node_t;
+var next_valid : boolean;
+var read       : boolean;
+var ready      : boolean;
+var coming     : boolean;
+var hit        : boolean;
+var hit_node   : node_t;
+var new_node   : node_t;
+var picked     : boolean;
+var q          : queue_t;
+var n          : node_t;
 begin
+  -- Cycle decisions
+  for p : queue_t do
+    update[p] := updating(p);
+    arrive[p] := arriving(p);
+    enqueue[p] := enqueuing(p);
+    candidate[p] := is_candidate(p);
+    assert update[p] = (hw.grant_top.valid & node_queue[hw.grant_top.node] = p)
+           "update of a queue that was not granted";
+    if releases(p) then
+      assert ungranted[hw.queues[p].head] "release for a granted head";
+    end;
+  end;
+
+  assert !(has_choice(0) & has_choice(1)) "two pickers with a choice";
+  for b : bank_t do
+    undefine pick[b];
+    pick[b].valid := false;
+    for p : queue_t do
+      if event_offer(b, p) then
+        assert !pick[b].valid "one event names two heads";
+        pick[b].valid := true;
+        pick[b].queue := p;
+        pick[b].node := hw.ready_in[b].node;
+      end;
+    end;
+    if !pick[b].valid then
+      for p : queue_t do
+        if requests(b, p) & (p = pick_queue | !has_choice(b)) then
+          pick[b].valid := true;
+          pick[b].queue := p;
+          pick[b].node := offer_node(p);
+        end;
+      end;
+    end;
+  end;
+  if pick[0].valid & pick[1].valid then
+    assert pick[0].queue != pick[1].queue "one queue picked in two banks";
+  end;
+
   now := hw;
 
-  -- Ready events into the order unit
-  for b : bank_t do
-    alias event : now.ready_in[b] do
-      if event.valid then
-        assert ungranted[event.node] "ready event for a node in no queue";
-        assert !now.ready[event.node] "second ready event for one node";
-        hw.ready[event.node] := true;
-      end;
-    end;
+  -- Row arrival, checked before this cycle's grant takes its head
+  if now.read_data.valid then
+    q := now.read_data.queue;
+    assert !update[q] "row arrives in an update cycle";
+    check_successor(q, now.read_data.row, now.read_data.data);
   end;
-  hw.ready_in := now.ready_out;
 
-  -- Grant: the successor moves into the head
-  undefine hw.read_addr;
-  hw.read_addr.valid := false;
+  -- Grant
   undefine hw.grant_top;
   hw.grant_top.valid := false;
-  taken := false;
+  undefine hw.granted;
+  hw.granted.valid := false;
+  undefine hw.update_node;
+  undefine hw.read_addr;
+  hw.read_addr.valid := false;
   if grant then
-    alias regs : now.queues[grant_queue] do
-      check_grant(grant_queue, regs.head);
-      hw.ready[regs.head] := false;
+    q := now.candidate[grant_bank].queue;
+    n := now.candidate[grant_bank].node;
+    alias regs : now.queues[q] do
+      assert regs.head_valid & regs.head = n "candidate head moved before its grant";
+      check_grant(q, n);
       hw.grant_top.valid := true;
-      hw.grant_top.node := regs.head;
+      hw.grant_top.node := n;
+      hw.granted.valid := true;
+      hw.granted.bank := grant_bank;
 
-      hw.queues[grant_queue].succ_valid := false;
-      undefine hw.queues[grant_queue].succ;
+      -- Node that becomes the head at the update, and the read of its row
+      next_valid := true;
       if regs.succ_valid then
-        hw.queues[grant_queue].head := regs.succ;
-        if regs.succ != regs.tail then
-          start_read(grant_queue, regs.succ);
-        end;
-      elsif HEAD_TAKES_REFILL & now.read_data.valid & now.read_data.queue = grant_queue then
-        -- The row read for the old head lands in this cycle.
-        taken := true;
-        check_head(grant_queue, now.read_data.data);
-        hw.queues[grant_queue].head := now.read_data.data;
-        if now.read_data.data != regs.tail then
-          start_read(grant_queue, now.read_data.data);
-        end;
-      elsif HEAD_TAKES_REFILL & now.read_addr.valid & now.read_addr.queue = grant_queue then
-        hw.queues[grant_queue].head_valid := false;
-        hw.queues[grant_queue].head_pending := true;
-        undefine hw.queues[grant_queue].head;
+        next := regs.succ;
+        read := regs.succ != regs.tail | (ENQUEUE_STARTS_READ & enqueue[q]);
+      elsif arrive[q] then
+        next := now.read_data.data;
+        read := GRANT_READS_ARRIVING_ROW &
+                (next != now.read_data.tail | (ENQUEUE_STARTS_READ & enqueue[q]));
+      elsif enqueue[q] then
+        next := now.ing.node;
+        read := false;
       else
-        hw.queues[grant_queue].head_valid := false;
-        undefine hw.queues[grant_queue].head;
+        next_valid := false;
+        read := false;
+      end;
+
+      if next_valid then
+        hw.update_node := next;
+      end;
+      if read then
+        hw.read_addr.valid := true;
+        hw.read_addr.queue := q;
+        hw.read_addr.row := next;
       end;
     end;
   end;
+  hw.offered := candidate;
 
-  -- Link row read, one edge after the grant; a write at the same edge is not seen
+  -- Link row read, one edge after the grant. A row written at the same edge
+  -- is read with its old value.
   undefine hw.read_data;
   hw.read_data.valid := false;
   if now.read_addr.valid then
@@ -353,60 +501,74 @@ begin
     hw.read_data.data := now.link[now.read_addr.row];
   end;
 
-  -- Read data into the waiting head or the successor, one edge after the read
-  if now.read_data.valid & !taken then
-    q := now.read_data.queue;
-    n := now.read_data.data;
-    if now.queues[q].head_pending then
-      check_head(q, n);
-      hw.queues[q].head_pending := false;
-      hw.queues[q].head_valid := true;
-      hw.queues[q].head := n;
-      if n != now.queues[q].tail then
-        start_read(q, n);
+  -- Head and successor registers
+  for p : queue_t do
+    alias regs : hw.queues[p] do
+      if regs.head_valid then
+        if named(now.ready_in, regs.head) then
+          regs.head_ready := true;
+        end;
       end;
-    else
-      check_successor(q, now.read_data.row, n);
-      hw.queues[q].succ_valid := true;
-      hw.queues[q].succ := n;
+
+      if arrive[p] then
+        n := now.read_data.data;
+        regs.succ_valid := true;
+        regs.succ := n;
+        regs.succ_ready := now.ready[n] | named(now.ready_in, n);
+      end;
+
+      -- The new head's ready bit comes from the update node, because events
+      -- are not compared against the successor register.
+      ready := false;
+      if update[p] & now.queues[p].succ_valid then
+        assert now.update_node = now.queues[p].succ "update node is not the successor";
+        ready := now.ready[now.update_node] | named(now.ready_in, now.update_node);
+      end;
+
+      if update[p] & ENQUEUE_SEES_UPDATE then
+        move_successor(regs, ready);
+      end;
+
+      if enqueue[p] then
+        n := now.ing.node;
+        arrival[p].nodes[arrival[p].count] := n;
+        arrival[p].count := arrival[p].count + 1;
+        if now.queues[p].head_valid then
+          hw.link[now.queues[p].tail] := n;
+        end;
+        coming := now.read_addr.valid & now.read_addr.queue = p;
+        place(regs, n, coming);
+      end;
+
+      if update[p] & !ENQUEUE_SEES_UPDATE then
+        move_successor(regs, ready);
+      end;
     end;
   end;
 
-  -- Enqueue, in the cycle after allocation
+  -- Tail registered with the read, as it stands in the arrival cycle
+  if hw.read_data.valid then
+    hw.read_data.tail := hw.queues[hw.read_data.queue].tail;
+  end;
+
+  -- Pick registers
+  hw.candidate := pick;
+
+  -- Ready table
+  for b : bank_t do
+    alias event : now.ready_in[b] do
+      if event.valid then
+        assert ungranted[event.node] "ready event for a node in no queue";
+        assert !now.ready[event.node] "second ready event for one node";
+        hw.ready[event.node] := true;
+      end;
+    end;
+  end;
+  -- A granted node keeps its bit until the node is enqueued again
   if now.ing.valid then
-    n := now.ing.node;
-    q := now.ing.queue;
-    arrival[q].nodes[arrival[q].count] := n;
-    arrival[q].count := arrival[q].count + 1;
-    if now.queues[q].head_valid | now.queues[q].head_pending then
-      hw.link[now.queues[q].tail] := n;
-    end;
-    hw.queues[q].tail := n;
-
-    if ENQUEUE_SEES_GRANT then
-      -- The node fills the first register that has no node coming.
-      alias regs : hw.queues[q] do
-        if !regs.head_valid & !regs.head_pending then
-          regs.head_valid := true;
-          regs.head := n;
-        elsif regs.head_valid & !regs.succ_valid & !refill_of(q) then
-          regs.succ_valid := true;
-          regs.succ := n;
-        end;
-      end;
-    else
-      alias regs : now.queues[q] do
-        if !regs.head_valid then
-          hw.queues[q].head_valid := true;
-          hw.queues[q].head := n;
-        elsif regs.tail = regs.head |
-              (now.read_addr.valid & now.read_addr.row = regs.tail) then
-          hw.queues[q].succ_valid := true;
-          hw.queues[q].succ := n;
-        end;
-      end;
-    end;
+    hw.ready[now.ing.node] := false;
   end;
+  hw.ready_in := now.ready_out;
 
   -- Allocation of the lowest free entry of the line's bank
   undefine hw.ing;
@@ -532,45 +694,53 @@ end;
 -- Cycles
 -- ===========================================================================
 
--- Round-robin is replaced by any choice among the queues that may be granted,
--- but a cycle in which some queue may be granted always grants one.
-ruleset b1_device : boolean; response : response_t do
+-- Round-robin choices are replaced by any choice among the requests, but a
+-- picker with a request always loads a candidate, and a cycle with an
+-- eligible candidate always grants one.
+ruleset b1_device : boolean; response : response_t; pick_queue : queue_t do
 
-  ruleset grant_queue : queue_t; alloc_queue : queue_t; alloc_line : line_t do
+  ruleset grant_bank : bank_t; alloc_queue : queue_t; alloc_line : line_t do
     rule "grant and allocation"
-      grant_allowed(grant_queue) & any_free(alloc_line) &
-      inputs_allowed(b1_device, response)
+      inputs_allowed(b1_device, response) &
+      eligible(grant_bank) & any_free(alloc_line) &
+      pick_allowed(pick_queue, alloc_queue)
     ==>
     begin
-      clock(true, grant_queue, true, alloc_queue, alloc_line, b1_device, response);
+      clock(true, grant_bank, pick_queue,
+            true, alloc_queue, alloc_line, b1_device, response);
     end;
   end;
 
-  ruleset grant_queue : queue_t do
+  ruleset grant_bank : bank_t do
     rule "grant"
-      grant_allowed(grant_queue) & inputs_allowed(b1_device, response)
+      inputs_allowed(b1_device, response) & eligible(grant_bank) &
+      pick_allowed(pick_queue, hw.candidate[grant_bank].queue)
     ==>
     begin
-      clock(true, grant_queue, false, grant_queue, 0, b1_device, response);
+      clock(true, grant_bank, pick_queue,
+            false, pick_queue, 0, b1_device, response);
     end;
   end;
 
   ruleset alloc_queue : queue_t; alloc_line : line_t do
     rule "allocation"
-      !any_grant_allowed() & any_free(alloc_line) & inputs_allowed(b1_device, response)
+      inputs_allowed(b1_device, response) &
+      !any_eligible() & any_free(alloc_line) &
+      pick_allowed(pick_queue, alloc_queue)
     ==>
     begin
-      clock(false, alloc_queue, true, alloc_queue, alloc_line, b1_device, response);
+      clock(false, 0, pick_queue,
+            true, alloc_queue, alloc_line, b1_device, response);
     end;
   end;
 
-  ruleset unused_queue : queue_t do
-    rule "idle"
-      !any_grant_allowed() & inputs_allowed(b1_device, response)
-    ==>
-    begin
-      clock(false, unused_queue, false, unused_queue, 0, b1_device, response);
-    end;
+  rule "idle"
+    inputs_allowed(b1_device, response) & !any_eligible() &
+    pick_allowed(pick_queue, pick_queue)
+  ==>
+  begin
+    clock(false, 0, pick_queue,
+          false, pick_queue, 0, b1_device, response);
   end;
 end;
 
@@ -596,17 +766,19 @@ begin
   for b : bank_t do
     hw.ready_out[b].valid := false;
     hw.ready_in[b].valid := false;
+    hw.candidate[b].valid := false;
   end;
   hw.grant_top.valid := false;
   hw.grant_bank.valid := false;
   hw.sram_out.valid := false;
   hw.ret.valid := false;
+  hw.granted.valid := false;
   hw.read_addr.valid := false;
   hw.read_data.valid := false;
   for q : queue_t do
     hw.queues[q].head_valid := false;
-    hw.queues[q].head_pending := false;
     hw.queues[q].succ_valid := false;
+    hw.offered[q] := false;
     arrival[q].count := 0;
     undefine arrival[q].nodes;
   end;
@@ -616,24 +788,58 @@ end;
 -- Properties
 -- ===========================================================================
 
-invariant "the head register holds the oldest node of its queue"
+invariant "a queue is never granted in two consecutive cycles"
+  (hw.grant_top.valid & hw.grant_bank.valid) ->
+  node_queue[hw.grant_top.node] != node_queue[hw.grant_bank.node];
+
+invariant "the tail register holds the newest node of its queue"
   forall q : queue_t do
-    (arrival[q].count = 0 ->
-      (!hw.queues[q].head_valid & !hw.queues[q].head_pending)) &
-    (arrival[q].count > 0 ->
-      (hw.queues[q].tail = arrival[q].nodes[arrival[q].count - 1] &
-       ((hw.queues[q].head_valid & !hw.queues[q].head_pending &
-         hw.queues[q].head = arrival[q].nodes[0]) |
-        (hw.queues[q].head_pending & !hw.queues[q].head_valid & refill_of(q)))))
+    arrival[q].count > 0 ->
+    hw.queues[q].tail = arrival[q].nodes[arrival[q].count - 1]
   end;
 
-invariant "the successor register holds the second node or is being refilled"
+invariant "the head register holds the oldest node of its queue"
   forall q : queue_t do
-    (hw.queues[q].succ_valid ->
-      (hw.queues[q].head_valid & arrival[q].count > 1 &
-       hw.queues[q].succ = arrival[q].nodes[1])) &
-    ((hw.queues[q].head_valid & arrival[q].count > 1 & !hw.queues[q].succ_valid) ->
-      refill_of(q))
+    updating(q) |
+    ((arrival[q].count = 0 -> !hw.queues[q].head_valid) &
+     (arrival[q].count > 0 ->
+       (hw.queues[q].head_valid & hw.queues[q].head = arrival[q].nodes[0])))
+  end;
+
+invariant "a granted queue shows its granted head and the next node until its update"
+  forall q : queue_t do
+    updating(q) ->
+    (hw.grant_top.valid & hw.queues[q].head = hw.grant_top.node &
+     (arrival[q].count = 0 -> !hw.queues[q].succ_valid) &
+     (arrival[q].count > 0 ->
+       (hw.queues[q].succ_valid & hw.queues[q].succ = arrival[q].nodes[0])))
+  end;
+
+invariant "the successor register holds the second node or its row is arriving"
+  forall q : queue_t do
+    updating(q) |
+    ((hw.queues[q].succ_valid ->
+       (arrival[q].count > 1 & hw.queues[q].succ = arrival[q].nodes[1])) &
+     ((hw.queues[q].head_valid & arrival[q].count > 1 & !hw.queues[q].succ_valid) ->
+       (hw.read_data.valid & hw.read_data.queue = q)) &
+     ((hw.read_data.valid & hw.read_data.queue = q) -> !hw.queues[q].succ_valid))
+  end;
+
+invariant "a row is read for the new head exactly when it is not the tail"
+  forall q : queue_t do
+    updating(q) ->
+    ((arrival[q].count > 1) =
+     (hw.read_addr.valid & hw.read_addr.queue = q))
+  end;
+
+invariant "the tail registered with a row read is the queue's tail"
+  hw.read_data.valid ->
+  hw.read_data.tail = hw.queues[hw.read_data.queue].tail;
+
+invariant "the head's ready bit follows its node's"
+  forall q : queue_t do
+    (hw.queues[q].head_valid & !updating(q)) ->
+    hw.queues[q].head_ready = hw.ready[hw.queues[q].head]
   end;
 
 invariant "at most one live last writer per line"
@@ -645,20 +851,42 @@ invariant "at most one live last writer per line"
     end
   end;
 
-cover "one queue granted in two consecutive cycles"
-  hw.grant_top.valid & hw.grant_bank.valid &
-  node_queue[hw.grant_top.node] = node_queue[hw.grant_bank.node];
+cover "a queue granted in every other cycle"
+  hw.grant_top.valid & hw.sram_out.valid &
+  node_queue[hw.grant_top.node] = node_queue[hw.sram_out.node];
 
-cover "an enqueue meets the grant of its queue's only node"
-  hw.ing.valid & hw.queues[hw.ing.queue].head_valid &
-  hw.queues[hw.ing.queue].head = hw.queues[hw.ing.queue].tail &
-  grant_allowed(hw.ing.queue);
+cover "a head picked in the cycle of its ready event"
+  exists b : bank_t do exists q : queue_t do event_offer(b, q) end end;
 
-cover "an enqueue meets the grant of a two-node queue"
-  hw.ing.valid & hw.queues[hw.ing.queue].head_valid &
-  hw.queues[hw.ing.queue].succ_valid &
-  hw.queues[hw.ing.queue].succ = hw.queues[hw.ing.queue].tail &
-  grant_allowed(hw.ing.queue);
+cover "a successor offered in its queue's update cycle"
+  exists q : queue_t do updating(q) & offers(q) end;
+
+cover "an enqueue in the grant cycle of a one-node queue"
+  exists b : bank_t do
+    eligible(b) & enqueuing(hw.candidate[b].queue) &
+    arrival[hw.candidate[b].queue].count = 1
+  end;
+
+cover "an enqueue in the grant cycle of a two-node queue"
+  exists b : bank_t do
+    eligible(b) & enqueuing(hw.candidate[b].queue) &
+    arrival[hw.candidate[b].queue].count = 2
+  end;
+
+cover "a row arriving in the grant cycle"
+  exists b : bank_t do
+    eligible(b) & arriving(hw.candidate[b].queue)
+  end;
+
+cover "an enqueue in the update cycle that empties the queue"
+  exists q : queue_t do
+    updating(q) & enqueuing(q) & arrival[q].count = 0
+  end;
+
+cover "an enqueue in the update cycle of a two-node queue"
+  exists q : queue_t do
+    updating(q) & enqueuing(q) & arrival[q].count = 1
+  end;
 
 cover "a reused node is the tail with its old link row"
   exists q : queue_t do

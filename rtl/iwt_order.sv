@@ -50,7 +50,6 @@ module iwt_order
   logic [NODE_W-1:0]             succ_node [QUEUES];
   logic [NODE_W-1:0]             tail_node [QUEUES];
   logic [QUEUES-1:0]             head_valid;
-  logic [QUEUES-1:0]             head_pending;
   logic [QUEUES-1:0]             head_ready;
   logic [QUEUES-1:0]             succ_valid;
   logic [QUEUES-1:0]             succ_pending;
@@ -65,7 +64,6 @@ module iwt_order
   logic [NODE_W-1:0]             head_node_next [QUEUES];
   logic [NODE_W-1:0]             succ_node_next [QUEUES];
   logic [QUEUES-1:0]             head_valid_next;
-  logic [QUEUES-1:0]             head_pending_next;
   logic [QUEUES-1:0]             head_ready_next;
   logic [QUEUES-1:0]             succ_valid_next;
   logic [QUEUES-1:0]             succ_pending_next;
@@ -77,10 +75,13 @@ module iwt_order
   logic [QUEUES-1:0]             queue_enqueue;
   logic [QUEUES-1:0]             queue_arrive;
 
-  // Ready refresh of a head taken from the successor register
-  logic [QUEUES-1:0]             refresh_queue;
-  logic [NODE_W-1:0]             refresh_node;
-  logic                          refresh_ready;
+  // Queue update, one edge after the grant
+  logic [BANKS-1:0]              granted_bank;
+  logic [QUEUES-1:0]             offered;
+  logic [QUEUES-1:0]             updating;
+  logic [NODE_W-1:0]             update_node;
+  logic [TICKET_W-1:0]           update_ticket;
+  logic                          update_ready;
 
   // Link reads
   logic                          read_valid_a;
@@ -89,13 +90,12 @@ module iwt_order
   logic                          read_valid_b;
   logic                          read_half_b;
   logic [QUEUE_W-1:0]            read_queue_b;
-  logic                          chain_pending;
+  logic [NODE_W-1:0]             read_tail_b;
   logic [NODE_W-1:0]             link_node_low;
   logic [NODE_W-1:0]             link_node_high;
   logic [NODE_W-1:0]             link_node;
   logic                          link_is_tail;
   logic                          link_ready;
-  logic                          link_to_head;
   logic                          issue_from_link;
   logic                          issue_from_succ;
 
@@ -104,7 +104,11 @@ module iwt_order
   logic [NODE_W-1:0]             write_tail;
 
   // Pick, one candidate queue per bank
+  logic [QUEUES-1:0]             offer_valid;
+  logic [NODE_W-1:0]             offer_node [QUEUES];
+  logic [QUEUES-1:0]             event_offer [BANKS];
   logic [QUEUES-1:0]             pick_request [BANKS];
+  logic [QUEUES-1:0]             ready_onehot [BANKS];
   logic [QUEUES-1:0]             pick_onehot [BANKS];
   logic [QUEUES-1:0]             rotate_mask [BANKS];
   logic [QUEUES-1:0]             rotate_next [BANKS];
@@ -116,21 +120,28 @@ module iwt_order
   logic [QUEUE_W-1:0]            candidate_queue [BANKS];
   logic [NODE_W-1:0]             candidate_node [BANKS];
 
+  // Candidate queues' successors, read in the grant cycle
+  logic [BANKS-1:0]              candidate_succ_valid;
+  logic [BANKS-1:0]              candidate_succ_last;
+  logic [NODE_W-1:0]             candidate_succ [BANKS];
+  logic [BANKS-1:0]              candidate_enqueue;
+  logic [BANKS-1:0]              candidate_arrive;
+
   // Grant
   logic                          credit_ok;
   logic                          grant_allowed;
-  logic [QUEUES-1:0]             needs_read;
   logic [BANKS-1:0]              eligible;
   logic [BANK_W-1:0]             bank_pointer;
   logic [BANKS-1:0]              grant_bank;
-  logic [QUEUES-1:0]             grant_onehot;
   logic                          grant_fire;
   logic [QUEUE_W-1:0]            grant_queue;
   logic [NODE_W-1:0]             grant_head;
+  logic                          grant_succ_valid;
+  logic                          grant_succ_last;
   logic [NODE_W-1:0]             grant_succ;
-  logic                          grant_read;
+  logic                          grant_enqueue;
   logic                          grant_arrive;
-  logic                          grant_head_pending;
+  logic [NODE_W-1:0]             grant_next;
 
   // Release
   logic [QUEUES-1:0]             release_request;
@@ -155,7 +166,6 @@ module iwt_order
     logic [NODE_W-1:0] head_node;
     logic [NODE_W-1:0] succ_node;
     logic              head_valid;
-    logic              head_pending;
     logic              head_ready;
     logic              succ_valid;
     logic              succ_pending;
@@ -169,12 +179,12 @@ module iwt_order
     queue_t result;
     result           = state;
     result.succ_last = 1'b0;
-    if (!state.head_valid && !state.head_pending) begin
+    if (!state.head_valid) begin
       result.head_valid = 1'b1;
       result.head_node  = node;
       result.head_ready = 1'b0;
     end
-    else if (state.head_valid && !state.succ_valid && !state.succ_pending) begin
+    else if (!state.succ_valid && !state.succ_pending) begin
       result.succ_valid = 1'b1;
       result.succ_node  = node;
       result.succ_ready = 1'b0;
@@ -289,21 +299,21 @@ module iwt_order
   // node may be written too, which is harmless because a row is followed
   // only for a node that is not its queue's tail.
   assign write_tail   = tail_node[enq_queue];
-  assign write_enable = enq_valid && (head_valid[enq_queue] || head_pending[enq_queue]);
+  assign write_enable = enq_valid && head_valid[enq_queue];
 
-  // Row read data, one edge after the read
+  // Row read data, one edge after the read. A row always lands in the
+  // successor register, because every read starts at a grant for the node
+  // that becomes the head at the next edge.
   assign link_node    = read_half_b ? link_node_high : link_node_low;
-  assign link_is_tail = link_node == tail_node[read_queue_b];
-  assign link_to_head = read_valid_b && (head_pending[read_queue_b] || grant_arrive);
+  assign link_is_tail = link_node == read_tail_b;
 
   assign link_ready = node_ready[link_node[NODE_W-1 -: BANK_W]][link_node[ENTRY_W-1:0]]
                    || event_hit(event_valid, ready_entry_r, link_node);
 
-  // Queues named by this cycle's enqueue and link read
+  // Queues named by this cycle's enqueue
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       queue_enqueue[queue] = enq_valid && enq_queue == QUEUE_W'(queue);
-      queue_arrive[queue]  = read_valid_b && read_queue_b == QUEUE_W'(queue);
     end
   end
 
@@ -312,13 +322,38 @@ module iwt_order
   // ==========================================================================
 
   // Every bank has a round-robin picker over the queues whose head lies in
-  // that bank and is ready, or is named by an event of this cycle. The four
-  // queues picked at the last edge are left out, so a queue that is granted
-  // now is never picked on its old state.
+  // that bank and was ready at the last edge. The four candidates of this
+  // cycle are left out. A queue whose grant is applied in this cycle offers
+  // its successor instead of the head that it loses at the next edge.
   always_comb begin
     candidate_any = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       candidate_any = candidate_any | (candidate_onehot[bank] & {QUEUES{candidate_valid[bank]}});
+    end
+  end
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (updating[queue]) begin
+        offer_valid[queue] = succ_valid[queue] && succ_ready[queue];
+        offer_node[queue]  = succ_node[queue];
+      end
+      else begin
+        offer_valid[queue] = head_valid[queue]
+                          && head_ready[queue]
+                          && !candidate_any[queue];
+        offer_node[queue]  = head_node[queue];
+      end
+    end
+  end
+
+  // A head named by an event of this cycle is taken ahead of the picker's
+  // choice, with the event's own node, so that the event compare reaches
+  // neither the pickers nor their node muxes. The rotation moves only with
+  // the picker's own choice.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      event_offer[bank] = event_match[bank] & ~candidate_any & ~updating;
     end
   end
 
@@ -328,27 +363,34 @@ module iwt_order
       logic [QUEUES-1:0] masked_above;
       logic [QUEUES-1:0] request_above;
       for (int queue = 0; queue < QUEUES; queue++) begin
-        pick_request[bank][queue] = head_valid[queue]
-                                 && (head_ready[queue] || head_hit[queue])
-                                 && head_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank)
-                                 && !candidate_any[queue];
+        pick_request[bank][queue] = offer_valid[queue]
+                                 && offer_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank);
       end
       masked        = pick_request[bank] & rotate_mask[bank];
       masked_above  = above_lowest(masked);
       request_above = above_lowest(pick_request[bank]);
       if (|masked) begin
-        pick_onehot[bank] = masked & ~masked_above;
-        rotate_next[bank] = masked_above;
+        ready_onehot[bank] = masked & ~masked_above;
+        rotate_next[bank]  = masked_above;
       end
       else begin
-        pick_onehot[bank] = pick_request[bank] & ~request_above;
-        rotate_next[bank] = request_above;
+        ready_onehot[bank] = pick_request[bank] & ~request_above;
+        rotate_next[bank]  = request_above;
+      end
+      if (|event_offer[bank]) begin
+        pick_onehot[bank] = event_offer[bank];
+        pick_node[bank]   = {BANK_W'(bank), ready_entry_r[bank]};
+      end
+      else begin
+        pick_onehot[bank] = ready_onehot[bank];
+        pick_node[bank]   = '0;
+        for (int queue = 0; queue < QUEUES; queue++) begin
+          pick_node[bank] = pick_node[bank] | (offer_node[queue] & {NODE_W{ready_onehot[bank][queue]}});
+        end
       end
       pick_queue[bank] = '0;
-      pick_node[bank]  = '0;
       for (int queue = 0; queue < QUEUES; queue++) begin
         pick_queue[bank] = pick_queue[bank] | (QUEUE_W'(queue) & {QUEUE_W{pick_onehot[bank][queue]}});
-        pick_node[bank]  = pick_node[bank] | (head_node[queue] & {NODE_W{pick_onehot[bank][queue]}});
       end
     end
   end
@@ -362,8 +404,8 @@ module iwt_order
     end
     else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        candidate_valid[bank] <= |pick_request[bank];
-        if (|pick_request[bank]) begin
+        candidate_valid[bank] <= |pick_request[bank] || |event_offer[bank];
+        if (|pick_request[bank] && !(|event_offer[bank])) begin
           rotate_mask[bank] <= rotate_next[bank];
         end
       end
@@ -387,15 +429,10 @@ module iwt_order
   assign grant_allowed = credit_ok && !flip_window;
 
   // A candidate waits when its bank took an allocation at the last edge,
-  // because the bank's buffer read would meet that write. While a chain read
-  // is due at the next edge, a candidate that needs a read of its own waits.
-  assign needs_read = succ_valid & ~succ_last;
-
+  // because the bank's buffer read would meet that write
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      eligible[bank] = candidate_valid[bank]
-                    && !alloc_valid[bank]
-                    && !(chain_pending && |(candidate_onehot[bank] & needs_read));
+      eligible[bank] = candidate_valid[bank] && !alloc_valid[bank];
     end
   end
 
@@ -416,34 +453,52 @@ module iwt_order
 
   assign grant_fire = |grant_bank;
 
+  // Each candidate's successor is read from the queue registers by the
+  // candidate's own one-hot, apart from the grant decision, so that the
+  // grant only selects among four.
   always_comb begin
-    grant_onehot = '0;
-    grant_queue  = '0;
-    grant_head   = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      grant_onehot = grant_onehot | (candidate_onehot[bank] & {QUEUES{grant_bank[bank]}});
-      grant_queue  = grant_queue | (candidate_queue[bank] & {QUEUE_W{grant_bank[bank]}});
-      grant_head   = grant_head | (candidate_node[bank] & {NODE_W{grant_bank[bank]}});
+      candidate_succ_valid[bank] = |(candidate_onehot[bank] & succ_valid);
+      candidate_succ_last[bank]  = |(candidate_onehot[bank] & succ_last);
+      candidate_succ[bank]       = '0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        candidate_succ[bank] = candidate_succ[bank] | (succ_node[queue] & {NODE_W{candidate_onehot[bank][queue]}});
+      end
+      candidate_enqueue[bank] = enq_valid && enq_queue == candidate_queue[bank];
+      candidate_arrive[bank]  = read_valid_b && read_queue_b == candidate_queue[bank];
     end
   end
 
   always_comb begin
-    grant_succ         = '0;
-    grant_read         = 1'b0;
-    grant_arrive       = 1'b0;
-    grant_head_pending = 1'b0;
-    for (int queue = 0; queue < QUEUES; queue++) begin
-      grant_succ         = grant_succ | (succ_node[queue] & {NODE_W{grant_onehot[queue]}});
-      grant_read         = grant_read | (grant_onehot[queue] && needs_read[queue]);
-      grant_arrive       = grant_arrive | (grant_onehot[queue] && queue_arrive[queue]);
-      grant_head_pending = grant_head_pending | (grant_onehot[queue] && succ_pending[queue] && !queue_arrive[queue]);
+    grant_queue      = '0;
+    grant_head       = '0;
+    grant_succ_valid = 1'b0;
+    grant_succ_last  = 1'b0;
+    grant_succ       = '0;
+    grant_enqueue    = 1'b0;
+    grant_arrive     = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      grant_queue      = grant_queue | (candidate_queue[bank] & {QUEUE_W{grant_bank[bank]}});
+      grant_head       = grant_head | (candidate_node[bank] & {NODE_W{grant_bank[bank]}});
+      grant_succ_valid = grant_succ_valid | (candidate_succ_valid[bank] && grant_bank[bank]);
+      grant_succ_last  = grant_succ_last | (candidate_succ_last[bank] && grant_bank[bank]);
+      grant_succ       = grant_succ | (candidate_succ[bank] & {NODE_W{grant_bank[bank]}});
+      grant_enqueue    = grant_enqueue | (candidate_enqueue[bank] && grant_bank[bank]);
+      grant_arrive     = grant_arrive | (candidate_arrive[bank] && grant_bank[bank]);
     end
   end
 
-  // A candidate's head stays in place until its queue is granted
-  always_ff @(posedge clk) begin
-    if (core_rst_n && grant_fire) begin
-      assert (head_valid[grant_queue] && head_node[grant_queue] == grant_head);
+  // The node that becomes the head at the next edge: the successor, else the
+  // row or the enqueue that fills the successor register in this cycle
+  always_comb begin
+    if (grant_succ_valid) begin
+      grant_next = grant_succ;
+    end
+    else if (grant_arrive) begin
+      grant_next = link_node;
+    end
+    else begin
+      grant_next = enq_node;
     end
   end
 
@@ -473,47 +528,82 @@ module iwt_order
   assign ord_grant_entry = grant_node[ENTRY_W-1:0];
 
   // ==========================================================================
+  // Queue update
+  // ==========================================================================
+
+  // The grant is registered as its bank and each queue's candidate bit. In
+  // the next cycle the granted queue applies its own update from these
+  // registers and its head's bank bits, which do not change before then.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      granted_bank <= '0;
+      offered      <= '0;
+    end
+    else begin
+      granted_bank <= grant_bank;
+      offered      <= candidate_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_node   <= grant_next;
+    update_ticket <= grant_ticket;
+  end
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      updating[queue] = offered[queue] && granted_bank[head_node[queue][NODE_W-1 -: BANK_W]];
+    end
+  end
+
+  // Events are not compared against the successor register, so the new
+  // head looks up its node's ready bit and this cycle's events.
+  assign update_ready = node_ready[update_node[NODE_W-1 -: BANK_W]][update_node[ENTRY_W-1:0]]
+                     || event_hit(event_valid, ready_entry_r, update_node);
+
+  // ==========================================================================
   // Link read issue
   // ==========================================================================
 
-  // A read starts for a new head that is not the tail: the old successor at
-  // a grant, or a node that arrives from the last read into the head. The
-  // two never fall in one cycle, because of the chain_pending rule above.
-  // Only a tail's row is written, so no row is read at the edge that
-  // writes it.
-  assign issue_from_succ = grant_read;
-  assign issue_from_link = link_to_head && !link_is_tail;
+  // A grant reads the row of the node that becomes the head, unless that
+  // node stays the tail: the successor, or the row arriving in the grant
+  // cycle. An enqueue in the grant cycle makes that node's row worth
+  // reading. The row arrives in the earliest cycle of the queue's next
+  // grant, so no row is on its way at an update and the read port is free
+  // for every grant.
+  assign issue_from_succ = grant_succ_valid && (!grant_succ_last || grant_enqueue);
+  assign issue_from_link = grant_arrive && (!link_is_tail || grant_enqueue);
 
+  // The queue that a row arrives for, and that queue's tail as it stands in
+  // the arrival cycle, are registered with the read. Each queue then sees
+  // the row arrive from its own register bit, and the tail compare needs no
+  // mux over the queues.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      read_valid_a  <= 1'b0;
-      read_valid_b  <= 1'b0;
-      chain_pending <= 1'b0;
+      read_valid_a <= 1'b0;
+      read_valid_b <= 1'b0;
+      queue_arrive <= '0;
     end
     else begin
-      read_valid_a  <= issue_from_succ || issue_from_link;
-      read_valid_b  <= read_valid_a;
-      chain_pending <= grant_fire && grant_head_pending;
+      read_valid_a <= issue_from_succ || issue_from_link;
+      read_valid_b <= read_valid_a;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        queue_arrive[queue] <= read_valid_a && read_queue_a == QUEUE_W'(queue);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
-      assert (!(issue_from_succ && issue_from_link));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue_from_succ) begin
-      read_node_a  <= grant_succ;
-      read_queue_a <= grant_queue;
-    end
-    else begin
-      read_node_a  <= link_node;
-      read_queue_a <= read_queue_b;
-    end
+    read_node_a  <= grant_next;
+    read_queue_a <= grant_queue;
     read_half_b  <= read_node_a[NODE_W-1];
     read_queue_b <= read_queue_a;
+    if (enq_valid && enq_queue == read_queue_a) begin
+      read_tail_b <= enq_node;
+    end
+    else begin
+      read_tail_b <= tail_node[read_queue_a];
+    end
   end
 
   // ==========================================================================
@@ -523,28 +613,20 @@ module iwt_order
   // A queue holds its head and the head's successor in registers. Further
   // nodes are reached through the link rows. A head that is not the tail
   // always has its successor in the register or on its way from a read.
-  // Both outcomes of the grant are formed first and the grant picks one,
-  // so that the pick is the last signal into these registers.
+  // Both outcomes are formed first and the queue's own update bit picks one.
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       queue_t current;
       queue_t kept;
       queue_t taken;
       queue_t next;
-      current = {head_node[queue], succ_node[queue], head_valid[queue], head_pending[queue], head_ready[queue],
+      current = {head_node[queue], succ_node[queue], head_valid[queue], head_ready[queue],
                  succ_valid[queue], succ_pending[queue], succ_ready[queue], succ_last[queue]};
 
-      // Not granted
+      // Not updated
       kept            = current;
-      kept.head_ready = head_ready[queue] || head_hit[queue] || (refresh_queue[queue] && refresh_ready);
-      if (queue_arrive[queue] && head_pending[queue]) begin
-        kept.head_valid   = 1'b1;
-        kept.head_pending = 1'b0;
-        kept.head_node    = link_node;
-        kept.head_ready   = link_ready;
-        kept.succ_pending = !link_is_tail;
-      end
-      else if (queue_arrive[queue]) begin
+      kept.head_ready = head_ready[queue] || head_hit[queue];
+      if (queue_arrive[queue]) begin
         kept.succ_valid   = 1'b1;
         kept.succ_pending = 1'b0;
         kept.succ_node    = link_node;
@@ -552,34 +634,21 @@ module iwt_order
         kept.succ_last    = link_is_tail;
       end
 
-      // Granted: the successor moves into the head
-      taken            = current;
-      taken.succ_valid = 1'b0;
-      if (succ_valid[queue]) begin
-        taken.head_node    = succ_node[queue];
-        taken.head_ready   = succ_ready[queue];
-        taken.succ_pending = !succ_last[queue];
-      end
-      else if (succ_pending[queue] && queue_arrive[queue]) begin
-        taken.head_node    = link_node;
-        taken.head_ready   = link_ready;
-        taken.succ_pending = !link_is_tail;
-      end
-      else if (succ_pending[queue]) begin
-        taken.head_valid   = 1'b0;
-        taken.head_pending = 1'b1;
-        taken.succ_pending = 1'b0;
-      end
-      else begin
-        taken.head_valid = 1'b0;
-      end
+      // Granted at the last edge: the successor moves into the head, and the
+      // read of its row started at that edge unless it is the tail
+      taken              = current;
+      taken.head_valid   = succ_valid[queue];
+      taken.head_node    = succ_node[queue];
+      taken.head_ready   = succ_ready[queue] || update_ready;
+      taken.succ_valid   = 1'b0;
+      taken.succ_pending = succ_valid[queue] && !succ_last[queue];
 
       if (queue_enqueue[queue]) begin
         kept  = enqueue_into(kept, enq_node);
         taken = enqueue_into(taken, enq_node);
       end
 
-      next = grant_onehot[queue] ? taken : kept;
+      next = updating[queue] ? taken : kept;
       if (flip_broadcast) begin
         next.head_ready = 1'b0;
         next.succ_ready = 1'b0;
@@ -588,7 +657,6 @@ module iwt_order
       head_node_next[queue]    = next.head_node;
       succ_node_next[queue]    = next.succ_node;
       head_valid_next[queue]   = next.head_valid;
-      head_pending_next[queue] = next.head_pending;
       head_ready_next[queue]   = next.head_ready;
       succ_valid_next[queue]   = next.succ_valid;
       succ_pending_next[queue] = next.succ_pending;
@@ -600,7 +668,6 @@ module iwt_order
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       head_valid   <= '0;
-      head_pending <= '0;
       head_ready   <= '0;
       succ_valid   <= '0;
       succ_pending <= '0;
@@ -609,7 +676,6 @@ module iwt_order
     end
     else begin
       head_valid   <= head_valid_next;
-      head_pending <= head_pending_next;
       head_ready   <= head_ready_next;
       succ_valid   <= succ_valid_next;
       succ_pending <= succ_pending_next;
@@ -628,30 +694,13 @@ module iwt_order
     end
   end
 
-  // Events are not compared against the successor register, so a head
-  // taken from it looks up its node's ready bit in the next cycle. An event
-  // in that cycle is caught by the head compare.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      refresh_queue <= '0;
-    end
-    else begin
-      refresh_queue <= grant_onehot & succ_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    refresh_node <= grant_succ;
-  end
-
-  assign refresh_ready = node_ready[refresh_node[NODE_W-1 -: BANK_W]][refresh_node[ENTRY_W-1:0]];
-
   // ==========================================================================
   // Grants in flight
   // ==========================================================================
 
   // Lines leave the commit port in grant order, so a queue has no line in
-  // flight once the line of its last grant ticket has left
+  // flight once the line of its last grant ticket has left. The queue takes
+  // its ticket with its update.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       lines_in_flight <= '0;
@@ -664,7 +713,7 @@ module iwt_order
       grant_ticket    <= grant_ticket + TICKET_W'(grant_fire);
       pop_ticket      <= pop_ticket + TICKET_W'(pop_valid);
       for (int queue = 0; queue < QUEUES; queue++) begin
-        if (grant_onehot[queue]) begin
+        if (updating[queue]) begin
           in_flight[queue] <= 1'b1;
         end
         else if (pop_valid && last_ticket[queue] == pop_ticket) begin
@@ -676,8 +725,8 @@ module iwt_order
 
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      if (grant_onehot[queue]) begin
-        last_ticket[queue] <= grant_ticket;
+      if (updating[queue]) begin
+        last_ticket[queue] <= update_ticket;
       end
     end
   end
@@ -690,13 +739,20 @@ module iwt_order
   // from the commit port, is released once. The flags are cleared while a
   // flip is between its broadcast and the last flp_done, so every such head
   // is released again after it.
+  //
+  // A queue that was a candidate at the last edge is left out: if it was
+  // granted it still shows the granted head, and otherwise its head is
+  // ready. The ready bit is taken from the last edge alone, to keep the
+  // event compare out of the release pick, so a head that becomes ready in
+  // this cycle may be released as well. The bank ignores a release for an
+  // entry that is not held.
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
       release_request[queue] = head_valid[queue]
                             && !head_ready[queue]
-                            && !head_hit[queue]
                             && !in_flight[queue]
                             && !release_sent[queue]
+                            && !offered[queue]
                             && !flip_window;
     end
   end
@@ -719,7 +775,7 @@ module iwt_order
         if (release_onehot[queue]) begin
           release_sent[queue] <= 1'b1;
         end
-        else if (grant_onehot[queue]) begin
+        else if (updating[queue]) begin
           release_sent[queue] <= 1'b0;
         end
       end
@@ -740,5 +796,50 @@ module iwt_order
   always_ff @(posedge clk) begin
     ord_release_entry <= release_node[ENTRY_W-1:0];
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // Checks wait for an edge that samples the reset low. The reset tree's
+  // flops have no reset, so core_rst_n can read high over arbitrary state at
+  // the first edges.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A candidate's head stays in place until its queue is granted, a row
+  // arrives only for a queue whose successor is pending, and an event names
+  // the head of one queue at most
+  always_ff @(posedge clk) begin
+    if (reset_seen && core_rst_n) begin
+      assert (!grant_fire || (head_valid[grant_queue] && head_node[grant_queue] == grant_head));
+      assert (!(issue_from_succ && issue_from_link));
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert ($onehot0(event_match[bank]));
+      end
+    end
+  end
+
+  // A queue that applies its grant is not a candidate, has no row on the
+  // way, and moves the node that the grant took as the new head
+  always_ff @(posedge clk) begin
+    if (reset_seen && core_rst_n) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        if (updating[queue]) begin
+          assert (!candidate_any[queue] && !succ_pending[queue] && !queue_arrive[queue]);
+          assert (!succ_valid[queue] || succ_node[queue] == update_node);
+        end
+      end
+    end
+  end
+`endif
 
 endmodule

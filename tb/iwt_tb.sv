@@ -28,6 +28,7 @@ module iwt_tb;
   // Interface figures
   localparam int D2H_CREDITS      = 6;
   localparam int LATENCY_LIMIT    = 14;
+  localparam int LATENCY_DEVICE   = 13;
   localparam int SWEEP_CYCLES_MIN = 250;
 
   // Bench sizes

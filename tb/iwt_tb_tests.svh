@@ -70,6 +70,8 @@
       $display("FIGURE device_latency_cycles %0d", latency_max);
       if (latency_max > LATENCY_LIMIT)
         fail($sformatf("device-bias latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+      if (latency_max != LATENCY_DEVICE)
+        fail($sformatf("device-bias latency %0d cycles, datasheet gives %0d", latency_max, LATENCY_DEVICE));
       check_error_counters("latency");
     endtask
 
@@ -737,6 +739,46 @@
                rounds, missing, flip_sweep_early, flip_sweep_late);
     endtask
 
+    // Device-bias A, S and T in one queue, sent in consecutive cycles, with
+    // A and T on the page or S alone. The page is flipped to host with its
+    // FLIP_CMD accepted offset cycles after A was sent, so that over the
+    // offsets the broadcast meets A's update and the grants and updates of S
+    // and T. A's own grant cannot meet it, because ingress stops six cycles
+    // before the broadcast. From the flip on, cmt_ready lets one line
+    // through every 12 cycles, so that STATUS is read between the commits of
+    // the lines in flight and a write granted after the broadcast commits
+    // after the completion was seen, where it needs a snoop of its own.
+    static task flip_at_grant(logic [33:0] page, logic [33:0] other, bit head_on_page, int offset,
+                              logic [5:0] queue_number);
+      longint call;
+      longint planned;
+      int     first;
+
+      drain(1000);
+      ready_pct = 100;
+      expect_write(REG_FLIP_PAGE_LO, page[31:0], OKAY, "FLIP_PAGE_LO");
+      expect_write(REG_FLIP_PAGE_HI, 32'(page[33:32]), OKAY, "FLIP_PAGE_HI");
+      timed_flip_command(page, 1'b1);
+      finish_flip(page, 1'b1, 1'b0, 1000);
+
+      // A, S and T around the FLIP_CMD write, which starts at call
+      call    = cycle + 40 + longint'(phase_seen);
+      planned = call + flip_command_delay - offset;
+      first   = next_id;
+      for (int index = 0; index < 3; index++)
+        send(line_of((head_on_page == (index % 2 == 0)) ? page : other, 3 * (offset + 8) + index), queue_number,
+             random_byte_enables(), planned + index);
+      while (cycle < call)
+        @(negedge clk);
+      ready_period = 12;
+      timed_flip_command(page, 1'b0);
+      finish_flip(page, 1'b0, 1'b0, 3000);
+      ready_period = 0;
+      drain(1500);
+      for (int index = 0; index < 3; index++)
+        check_sent_at(first + index, planned + index, "write around a flip");
+    endtask
+
     static task test_flip();
       logic [33:0] first  = 34'h3_0f0f_0f00;
       logic [33:0] second = first + 34'd1;
@@ -889,6 +931,13 @@
 
       // Flips to host swept across the grants of a device-bias stream
       flip_sweep(34'h2_5a5a_5a90, 34'h2_5a5a_5a98);
+
+      // Flips to host around the grants and updates of a three-write queue
+      flip_page(34'h2_5a5a_5aa8, 1'b1);
+      for (int offset = -1; offset <= 6; offset++)
+        for (int head_on_page = 0; head_on_page < 2; head_on_page++)
+          flip_at_grant(34'h2_5a5a_5aa0 + 34'((offset + 1) % 4), 34'h2_5a5a_5aa8, head_on_page == 1, offset,
+                        6'(8 + (offset + 1) % 8));
       check_error_counters("flip before reset");
 
       // Flip writes in reset and during the bias cache clear
@@ -1601,6 +1650,224 @@
       $display("three-queue groups: %0d of 22 took %0d cycles for %0d writes", agreeing, usual, writes);
     endtask
 
+    // A queue of one to three device-bias writes sent in consecutive cycles,
+    // then B offset cycles after the first and C two cycles after B. The head
+    // is granted seven cycles after it is sent and moves one cycle later, and
+    // an enqueue takes two cycles, so offsets 5 and 6 enqueue B in the grant
+    // and in the update cycle, and 7 in the cycle of the row read behind it.
+    // B is device bias in another bank or in the head's bank, or host bias,
+    // so that a new head taken as ready too early commits without its snoop.
+    static task enqueue_behind_head(int length, int offset, int variant, int round, logic [33:0] host_page,
+                                    logic [33:0] page_a, logic [33:0] page_b);
+      logic [1:0]  bank         = 2'(round);
+      logic [5:0]  queue_number = 6'(round % 48);
+      logic [39:0] line_b;
+      longint      start;
+      int          first;
+
+      case (variant)
+        0:       line_b = bank_line(page_b, bank + 2'd1, round % 16);
+        1:       line_b = bank_line(page_b, bank, round % 16);
+        default: line_b = bank_line(host_page, bank + 2'd1, round % 16);
+      endcase
+      drain(300);
+      first = next_id;
+      start = cycle + 4;
+      for (int node = 0; node < length; node++)
+        send(bank_line(page_a, bank + 2'(node), round % 16), queue_number, random_byte_enables(), start + node);
+      send(line_b, queue_number, random_byte_enables(), start + offset);
+      send(bank_line(page_b, bank + 2'd3, (round + 8) % 16), queue_number, random_byte_enables(),
+           start + offset + 2);
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      drain(300);
+
+      for (int node = 0; node < length; node++)
+        check_sent_at(first + node, start + node, "head");
+      check_sent_at(first + length, start + offset, "B");
+      check_sent_at(first + length + 1, start + offset + 2, "C");
+    endtask
+
+    // Two queues, each a host-bias head and length device-bias writes behind
+    // it, in one bank or in two. The responses are held until every write is
+    // ready, then given stagger cycles apart. Write E joins the first queue
+    // extra cycles after the first response, in a bank of its own, so that
+    // its enqueue meets the grants and row reads of the drain. In one bank the
+    // picker takes the two queues in turn, one while the other is granted, so
+    // the lines leave at one per cycle after a bubble at the start.
+    static task ready_chains(bit same_bank, int stagger, int extra, int round, logic [33:0] host_page,
+                             logic [33:0] page_a, logic [33:0] page_b);
+      int          length      = 8;
+      logic [1:0]  bank_first  = 2'(round);
+      logic [1:0]  bank_second = same_bank ? bank_first : bank_first + 2'd1;
+      logic [5:0]  queue_first = 6'(2 * (round % 24));
+      logic [39:0] head_line [2];
+      int          request [2];
+      int          log_start;
+      int          first;
+      int          last;
+      longint      answer;
+      longint      drain_start;
+      longint      drain_end;
+
+      drain(300);
+      snoop_hold = 1'b1;
+      log_start  = request_log_addr.size();
+      first      = next_id;
+      last       = first + 2 * length + 1;
+      for (int queue_index = 0; queue_index < 2; queue_index++) begin
+        head_line[queue_index] = line_of(host_page, 2 * (round % 32) + queue_index);
+        send(head_line[queue_index], queue_first + 6'(queue_index), random_byte_enables());
+      end
+      for (int index = 0; index < length; index++) begin
+        send(bank_line(page_a, bank_first, index), queue_first, random_byte_enables());
+        send(bank_line(page_b, bank_second, index), queue_first + 6'd1, random_byte_enables());
+      end
+      for (int queue_index = 0; queue_index < 2; queue_index++)
+        wait_request(head_line[queue_index], 1, request[queue_index], 400, log_start);
+      wait_cycles(40);
+
+      // Responses, and E during the drain
+      answer = cycle + 4;
+      for (int queue_index = 0; queue_index < 2; queue_index++)
+        if (request[queue_index] >= 0)
+          release_snoop(request[queue_index], answer + queue_index * stagger);
+      if (extra >= 0)
+        send(bank_line(page_a, bank_first + 2'd2, length + round % 8), queue_first, random_byte_enables(),
+             answer + extra);
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      snoop_hold = 1'b0;
+      drain(400);
+
+      // Drain time in one bank
+      drain_start = record_commit[first % RECORDS];
+      drain_end   = record_commit[first % RECORDS];
+      for (int id = first; id <= last; id++) begin
+        if (record_commit[id % RECORDS] < drain_start)
+          drain_start = record_commit[id % RECORDS];
+        if (record_commit[id % RECORDS] > drain_end)
+          drain_end = record_commit[id % RECORDS];
+      end
+      if (same_bank && drain_end - drain_start > 2 * length + 3 + stagger)
+        fail($sformatf("two ready queues in bank %0d took %0d cycles to commit their %0d writes, responses %0d cycles apart",
+                       bank_first, drain_end - drain_start + 1, 2 * length + 2, stagger));
+    endtask
+
+    // Device-bias A and S in one queue and in two banks, S sent delay cycles
+    // after A. Delays 1 and 2 bring S's ready event in A's grant and update
+    // cycle, and 3 in the cycle after, with S at the head.
+    static task successor_event(int delay, int round, logic [33:0] page_a, logic [33:0] page_b);
+      logic [1:0] bank         = 2'(round);
+      logic [5:0] queue_number = 6'(round % 48);
+      longint     start;
+      int         first;
+
+      drain(300);
+      first = next_id;
+      start = cycle + 4;
+      send(bank_line(page_a, bank, round % 16), queue_number, random_byte_enables(), start);
+      send(bank_line(page_b, bank + 2'd1, round % 16), queue_number, random_byte_enables(), start + delay);
+      send(bank_line(page_b, bank + 2'd2, round % 16), queue_number, random_byte_enables(), start + delay + 1);
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      drain(300);
+      check_sent_at(first, start, "A");
+      check_sent_at(first + 1, start + delay, "S");
+    endtask
+
+    // Device-bias A and host-bias H in one queue, then, once A is granted,
+    // eleven device-bias writes of other queues. With cmt_ready low, A and
+    // seven of the others fill the commit path and four wait for a credit.
+    // cmt_ready is high only in cycles that are multiples of 40, from leave
+    // on, so A leaves alone, H may be released in the cycle after, and the
+    // one freed credit goes to a waiting head. H's response comes offset
+    // cycles from leave, so that for some offset its ready event meets the
+    // release in a cycle in which H cannot be granted. H was never held, so
+    // it commits after A on its one snoop request.
+    static task release_at_event(int offset, int round, logic [33:0] host_page, logic [33:0] page_a,
+                                 logic [33:0] page_b);
+      logic [39:0] line_h       = line_of(host_page, round % 64);
+      logic [5:0]  queue_number = 6'(round % 48);
+      int          write_a;
+      int          request;
+      int          requests;
+      int          log_start;
+      longint      leave;
+
+      drain(300);
+      snoop_hold     = 1'b1;
+      ready_hold_low = 1'b1;
+      log_start      = request_log_addr.size();
+      write_a        = next_id;
+      send(bank_line(page_a, bank_of(line_h) + 2'd1, round % 16), queue_number, random_byte_enables());
+      send(line_h, queue_number, random_byte_enables());
+      wait_cycles(16);
+      for (int index = 0; index < 11; index++)
+        send(bank_line(page_b, 2'(index), (round + index / 4) % 16), 6'((round + 1 + index) % 48),
+             random_byte_enables());
+      wait_request(line_h, 1, request, 200, log_start);
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      wait_cycles(40);
+
+      // One line out at leave, then one every 40 cycles
+      leave = 40 * ((cycle + 56) / 40);
+      if (request >= 0)
+        release_snoop(request, leave + offset);
+      snoop_hold = 1'b0;
+      while (cycle < leave - 2)
+        @(negedge clk);
+      ready_period   = 40;
+      ready_hold_low = 1'b0;
+      while (cycle < leave + 60)
+        @(negedge clk);
+      ready_period = 0;
+      drain(300);
+
+      if (record_commit[write_a % RECORDS] != leave)
+        fail($sformatf("write tag %h left the commit port in cycle %0d, expected the first cycle with cmt_ready high, %0d",
+                       record_tag[write_a % RECORDS], record_commit[write_a % RECORDS], leave));
+      requests = 0;
+      for (int entry = log_start; entry < request_log_addr.size(); entry++)
+        if (request_log_addr[entry] == line_h)
+          requests++;
+      if (requests != 1)
+        fail($sformatf("host-bias write to line %h, never held, sent %0d snoop requests", line_h, requests));
+    endtask
+
+    static task grant_pipeline(logic [33:0] page_a, logic [33:0] page_b);
+      int round = 0;
+
+      // Enqueues around the grant and the update
+      for (int length = 1; length <= 3; length++)
+        for (int offset = length; offset <= 10; offset++)
+          for (int variant = 0; variant < 3; variant++) begin
+            enqueue_behind_head(length, offset, variant, round, 34'h21a, page_a, page_b);
+            round++;
+          end
+
+      // Successor's event around the head's grant
+      for (int delay = 1; delay <= 5; delay++)
+        for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+          successor_event(delay, round, page_a, page_b);
+          round++;
+        end
+
+      // Two ready queues granted in turn
+      for (int same_bank = 0; same_bank < 2; same_bank++)
+        for (int extra = -1; extra <= 22; extra++) begin
+          ready_chains(same_bank == 1, (extra + 1) % 4, extra, round, 34'h218, page_a, page_b);
+          round++;
+        end
+
+      // Ready event and release in one cycle
+      for (int offset = -10; offset <= 2; offset++) begin
+        release_at_event(offset, round, 34'h219, page_a, page_b);
+        round++;
+      end
+    endtask
+
     static task test_lists();
       logic [33:0] page_a = 34'h1_b6db_6d00;
       logic [33:0] page_b = page_a + 34'd1;
@@ -1754,6 +2021,9 @@
 
       // Every queue in a three-queue stream
       three_queue_groups(page_a, 2);
+
+      // Grant, update and row read in consecutive cycles
+      grant_pipeline(page_a, page_b);
       check_error_counters("lists");
     endtask
 
