@@ -8,28 +8,33 @@ in ps at the slow corner in ``func_aged`` as the flow's own timer reads them
 the fast corner, overflow from global routing, and area in um2 of standard
 cells. A dash marks a figure that the stage does not give.
 
-=== ======== ======= ========= ====== ========== ===== ======== ==== ============ ==============================
-Run Level    Entries Stage     WNS    TNS        Hold  Overflow DRC  Area         Record
-=== ======== ======= ========= ====== ========== ===== ======== ==== ============ ==============================
-01  iwt_bank 48, 64  synthesis \-     \-         \-    \-       \-   2,859, 3,607 ``01-bank-sizing.rst``
-02  iwt_bank 48      placement +114.8 0          \-    0        \-   \-           ``02-bank-placement.rst``
-03  iwt_bank 64      placement +71.3  0          -21.9 0        \-   4,617        ``02-bank-placement.rst``
-04  iwt_top  64      placement -305.6 -185,878   +1.7  51,439   \-   10,928       ``04-top-placement.rst``
-05  iwt_top  64      placement -571.6 -557,505   +3.7  \-       \-   10,702       ``05-top-read-slot.rst``
-06  iwt_top  64      placement -577.2 -365,279   \-    \-       \-   11,076       ``04-top-placement.rst``
-07  iwt_bank 64      placement -8.3   -50        +7.2  \-       \-   \-           ``07-bank-scan.rst``
-07  iwt_bank 64      grt       \-     \-         \-    5,665    \-   \-           ``07-bank-scan.rst``
-08  iwt_top  64      placement -109.2 -9,500     \-    \-       \-   \-           ``08-top-order-fence.rst``
-09  iwt_top  64      placement -194.0 -61,007    +19.0 184,217  \-   \-           ``09-top-scan.rst``
-10  iwt_top  64      placement -308.8 -316,321   +11.0 \-       \-   \-           ``10-top-first-pass.rst``
-10  iwt_top  64      cts       -567.1 -441,077   \-    \-       \-   \-           ``10-top-first-pass.rst``
-11  iwt_bank 64      cts       \-     \-         +20.0 \-       \-   5,985        ``11-bank-first-pass.rst``
-11  iwt_bank 64      grt       \-     \-         \-    826      \-   \-           ``11-bank-first-pass.rst``
-12  iwt_bank 64      cts       \-     \-         +10.0 \-       \-   5,754        ``12-bank-second-pass.rst``
-12  iwt_bank 64      grt       +0.0   0          +10.0 91       \-   \-           ``12-bank-second-pass.rst``
-12  iwt_bank 64      route     -10.3  -98.6      \-    \-       1094 5,887        ``12-bank-second-pass.rst``
-13  iwt_top  64      placement -608.5 -583,410   +10.9 \-       \-   13,528       ``13-top-two-stage-grant.rst``
-13  iwt_top  64      cts       -723.6 -380,928   \-    \-       \-   \-           ``13-top-two-stage-grant.rst``
-14  iwt_top  64      cts       -764.6 -893,412   \-    \-       \-   \-           ``14-top-first-route.rst``
-14  iwt_top  64      grt       -870.6 -4,488,238 \-    361,184  \-   \-           ``14-top-first-route.rst``
-=== ======== ======= ========= ====== ========== ===== ======== ==== ============ ==============================
+=== ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
+Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area         Record
+=== ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
+01  iwt_bank 48, 64  synthesis \-      \-         \-    \-       \-     2,859, 3,607 ``01-bank-sizing.rst``
+02  iwt_bank 48      placement +114.8  0          \-    0        \-     \-           ``02-bank-placement.rst``
+03  iwt_bank 64      placement +71.3   0          -21.9 0        \-     4,617        ``02-bank-placement.rst``
+04  iwt_top  64      placement -305.6  -185,878   +1.7  51,439   \-     10,928       ``04-top-placement.rst``
+05  iwt_top  64      placement -571.6  -557,505   +3.7  \-       \-     10,702       ``05-top-read-slot.rst``
+06  iwt_top  64      placement -577.2  -365,279   \-    \-       \-     11,076       ``04-top-placement.rst``
+07  iwt_bank 64      placement -8.3    -50        +7.2  \-       \-     \-           ``07-bank-scan.rst``
+07  iwt_bank 64      grt       \-      \-         \-    5,665    \-     \-           ``07-bank-scan.rst``
+08  iwt_top  64      placement -109.2  -9,500     \-    \-       \-     \-           ``08-top-order-fence.rst``
+09  iwt_top  64      placement -194.0  -61,007    +19.0 184,217  \-     \-           ``09-top-scan.rst``
+10  iwt_top  64      placement -308.8  -316,321   +11.0 \-       \-     \-           ``10-top-first-pass.rst``
+10  iwt_top  64      cts       -567.1  -441,077   \-    \-       \-     \-           ``10-top-first-pass.rst``
+11  iwt_bank 64      cts       \-      \-         +20.0 \-       \-     5,985        ``11-bank-first-pass.rst``
+11  iwt_bank 64      grt       \-      \-         \-    826      \-     \-           ``11-bank-first-pass.rst``
+12  iwt_bank 64      cts       \-      \-         +10.0 \-       \-     5,754        ``12-bank-second-pass.rst``
+12  iwt_bank 64      grt       +0.0    0          +10.0 91       \-     \-           ``12-bank-second-pass.rst``
+12  iwt_bank 64      route     -10.3   -98.6      \-    \-       1094   5,887        ``12-bank-second-pass.rst``
+13  iwt_top  64      placement -608.5  -583,410   +10.9 \-       \-     13,528       ``13-top-two-stage-grant.rst``
+13  iwt_top  64      cts       -723.6  -380,928   \-    \-       \-     \-           ``13-top-two-stage-grant.rst``
+14  iwt_top  64      cts       -764.6  -893,412   \-    \-       \-     \-           ``14-top-first-route.rst``
+14  iwt_top  64      grt       -870.6  -4,488,238 \-    361,184  \-     \-           ``14-top-first-route.rst``
+15  iwt_top  64      placement -498.5  -375,540   +18.9 \-       \-     13,829       ``15-top-wide-cross.rst``
+15  iwt_top  64      cts       -727.9  -1,153,360 \-    \-       \-     \-           ``15-top-wide-cross.rst``
+15  iwt_top  64      grt       -1101.2 -8,293,280 \-    13,063   \-     \-           ``15-top-wide-cross.rst``
+15  iwt_top  64      route     \-      \-         \-    \-       50,701 \-           ``15-top-wide-cross.rst``
+16  iwt_top  64      placement -429.0  -104,876   +18.6 \-       \-     13,678       ``16-top-local-update.rst``
+=== ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
