@@ -2,7 +2,7 @@
   "top": "iwt_bank",
   "files": [
     "rtl/iwt_pkg.sv",
-    "rtl/iwt_clock_gate.sv",
+    "rtl/iwt_clock_gate.sv", "rtl/iwt_check_enable.sv",
     "rtl/iwt_sram_bias.sv",
     "rtl/iwt_sram_line.sv",
     "rtl/iwt_sram_be.sv",

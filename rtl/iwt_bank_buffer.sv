@@ -90,23 +90,18 @@ module iwt_bank_buffer
   );
 
 `ifndef SYNTHESIS
-  // Checks wait for an edge that samples the reset low. The reset tree's
-  // flops have no reset, so rst_n can read high over arbitrary state at
-  // the first edges.
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic check_enable;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  iwt_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (check_enable)
+  );
 
   // The order unit keeps grant reads off the write cycles, so a collision
   // is a fault of the top and is not arbitrated here.
   always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (check_enable) begin
       assert (!(write_valid && read_valid));
     end
   end

@@ -241,21 +241,16 @@ module iwt_bank_tracker
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // Checks wait for an edge that samples the reset low. The reset tree's
-  // flops have no reset, so rst_n can read high over arbitrary state at
-  // the first edges.
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic check_enable;
+
+  iwt_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (check_enable)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_seen && rst_n) begin
+    if (check_enable) begin
       assert (!(|(alloc_select & live)));
       assert (!(|(grant_select & ~live)));
     end

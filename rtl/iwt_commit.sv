@@ -140,22 +140,17 @@ module iwt_commit
   end
 
 `ifndef SYNTHESIS
-  // Checks wait for an edge that samples the reset low. The reset tree's
-  // flops have no reset, so core_rst_n can read high over arbitrary state at
-  // the first edges.
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic check_enable;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  iwt_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (check_enable)
+  );
 
   // Grant credits keep a free slot for every return
   always_ff @(posedge clk) begin
-    if (reset_seen && core_rst_n) begin
+    if (check_enable) begin
       assert (!(merged_valid && !port_load && buffer_count == COUNT_W'(BUFFER_ENTRIES)));
     end
   end

@@ -802,24 +802,19 @@ module iwt_order
   // ==========================================================================
 
 `ifndef SYNTHESIS
-  // Checks wait for an edge that samples the reset low. The reset tree's
-  // flops have no reset, so core_rst_n can read high over arbitrary state at
-  // the first edges.
-  /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  logic check_enable;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
+  iwt_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (core_rst_n),
+    .enable (check_enable)
+  );
 
-  // A candidate's head stays in place until its queue is granted, a row
-  // arrives only for a queue whose successor is pending, and an event names
-  // the head of one queue at most
+  // A candidate's head stays in place until its queue is granted, one cycle
+  // starts one row read at most, and an event names the head of one queue
+  // at most
   always_ff @(posedge clk) begin
-    if (reset_seen && core_rst_n) begin
+    if (check_enable) begin
       assert (!grant_fire || (head_valid[grant_queue] && head_node[grant_queue] == grant_head));
       assert (!(issue_from_succ && issue_from_link));
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -831,7 +826,7 @@ module iwt_order
   // A queue that applies its grant is not a candidate, has no row on the
   // way, and moves the node that the grant took as the new head
   always_ff @(posedge clk) begin
-    if (reset_seen && core_rst_n) begin
+    if (check_enable) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         if (updating[queue]) begin
           assert (!candidate_any[queue] && !succ_pending[queue] && !queue_arrive[queue]);
