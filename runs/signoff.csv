@@ -5,7 +5,7 @@ iwt_bank,bench_device_writes_per_kcycle,1000
 iwt_bank,bench_host_bound_per_kcycle,1000
 iwt_bank,bench_host_writes_per_kcycle,1000
 iwt_bank,bench_onebank_writes_per_kcycle,500
-iwt_bank,bench_random_writes_per_kcycle,886.3
+iwt_bank,bench_random_writes_per_kcycle,911.3
 iwt_bank,bench_single_queue_writes_per_kcycle,442.5
 iwt_bank,bench_window_end_ns,13190.9
 iwt_bank,bench_window_start_ns,2080.9
@@ -16,7 +16,7 @@ iwt_bank,excepted_endpoints,0
 iwt_bank,exceptions,1
 iwt_bank,hold_slack_ns,0.007787
 iwt_bank,period_ns,1.111
-iwt_bank,power_mw,43.4228
+iwt_bank,power_mw,43.4216
 iwt_bank,setup_slack_ns,-0.019847
 iwt_bank,synth_cells,26342
 iwt_bank,timed_endpoints,52448
