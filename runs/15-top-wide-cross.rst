@@ -63,3 +63,33 @@ and 29.7 GB:
 
 The layout therefore goes to GDS and sign-off with 50,701 routing
 violations, as a first full pass.
+
+Sign-off
+--------
+
+The whole sign-off of the routed top ran from the commit that built it
+(``signoff run signoff/iwt_top.toml --record -j 4``), with the bank's views
+and GDS of run 12. A first attempt at eight jobs was stopped by the machine's
+memory (exit 137) beside a bank ECO run, and the second ran alone at four.
+The checks that failed, and why:
+
+============ ==================================================================
+Check        Result
+============ ==================================================================
+gatesim      0 of 24: the bank buffer's collision check fires from every start,
+             because this RTL guards its checks with the reset alone; the
+             current RTL waits for a sampled reset, and the bank's own
+             gatesim passes with it
+equiv        32 bank scan inputs differ from the synthesized netlist, because
+             the flow stitches each top chain through one chain of each bank
+             after synthesis
+lvs          1,563 shorts, VDD to VSS among them, from the routing violations
+ir           static drop 2.18% on VDD and 2.32% on VSS against 1.5%, at the
+             banks ``u_bank1`` and ``u_bank2``
+electrical   slew over 80 ps at 10,699 pins at SS, worst 580 ps at
+             ``scan_out[7]``; the top runs no repair after placement
+slack        setup -728.0 ps in ``func_aged`` at SS (2,555 of 30,937
+             endpoints), from the flip broadcast into ``u_order/read_queue_a``;
+             hold -397.0 ps (3,455 endpoints), from the event counters into
+             ``u_config.cfg_rdata``
+============ ==================================================================
