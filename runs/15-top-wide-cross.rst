@@ -93,3 +93,25 @@ slack        setup -728.0 ps in ``func_aged`` at SS (2,555 of 30,937
              hold -397.0 ps (3,455 endpoints), from the event counters into
              ``u_config.cfg_rdata``
 ============ ==================================================================
+
+Own checks on the routed top
+----------------------------
+
+===================================== ====================================== ======
+Check                                 Figure                                 Result
+===================================== ====================================== ======
+``make check-cells LEVEL=top``        SLVT 14.4% of 102,023 cells            pass
+                                      hold buffers 0.0% (no hold repair)     pass
+                                      starting utilization 22.6%, target 40% fail
+``make check-clock-layers LEVEL=top`` 42 of 372 nets above the leaf below    fail
+                                      M6 and M7
+``make check-flat-timing``            aged worst setup -728.0 ps and hold    fail
+                                      -396.8 ps (``func_aged`` slow), and in
+                                      every mode 4 port nets (``cfg_wstrb``)
+                                      without parasitics
+===================================== ====================================== ======
+
+The flat timing of both netlists with their parasitics agrees with the
+top's sign-off to the tenth of a picosecond in setup and to 0.2 ps in hold.
+The starting utilization target of 40% belongs to the first cross; none has
+been derived for the widened one.

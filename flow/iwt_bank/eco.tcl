@@ -148,7 +148,9 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 # A net keeps its wires only if its pins are the same pins on cells that
-# stayed where they were with the same master
+# stayed where they were with the same master. The incremental global route
+# has already taken the wires off the nets that the repair touched, so this
+# finds only the nets that it missed.
 set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -172,7 +174,7 @@ dict for {name pins} $routed_before {
         incr rerouted
     }
 }
-utl::info FLW 950 "[dict size $changed_cells] cells new, moved or resized, wires removed from $rerouted nets"
+utl::info FLW 950 "[dict size $changed_cells] cells new, moved or resized, wires taken off $rerouted further nets"
 
 global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE)
 
@@ -182,22 +184,32 @@ global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE)
 
 # The router is stepped one round at a time, so that it stops once a round
 # leaves no fewer violations than the round before. Its initial round keeps
-# every net that still has wires and routes the others, and it collects the
-# violations left in the layout. The search-and-repair rounds that follow
-# use the costs of the router's own schedule, raised every seven rounds.
+# every net that still has wires, routes the others and collects the
+# violations left in the layout. The new nets then short onto the kept
+# wires in many places (25,000 violations), which the search-and-repair
+# rounds alone cleared by a quarter in an hour. The two rounds after the
+# initial one therefore reroute every net of each window, as the router's
+# own schedule does after a first route, and the search-and-repair rounds
+# follow with its costs, raised every seven rounds.
 proc route_rounds {rounds} {
+    set schedule {{7 -2 3 8 32 8 0.95 1 1} {7 -5 3 8 32 8 0.95 1 1}}
+    for {set round 0} {[llength $schedule] < $rounds} {incr round} {
+        set stage [expr {min($round / 7, 2)}]
+        lappend schedule [list 7 [expr {-($round % 7)}] 8 [expr {8 << $stage}] 32 [expr {8 * ($stage + 2)}] 0.95 0 0]
+    }
+
     detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
     drt::step_dr 7 0 3 8 0 8 0.95 3 1
     set violations [detailed_route_num_drvs]
     utl::info FLW 951 "new nets routed, $violations violations"
-    for {set round 1} {$round <= $rounds && $violations > 0} {incr round} {
-        set stage [expr {min(($round - 1) / 7, 2)}]
-        set offset [expr {-(($round - 1) % 7)}]
-        drt::step_dr 7 $offset 8 [expr {8 << $stage}] 32 [expr {8 * ($stage + 2)}] 0.95 0 0
+
+    set round 0
+    foreach step $schedule {
+        drt::step_dr {*}$step
         set remaining [detailed_route_num_drvs]
-        utl::info FLW 952 "search and repair round $round, $remaining violations"
-        if {$remaining >= $violations} {
+        utl::info FLW 952 "round [incr round], $remaining violations"
+        if {$remaining == 0 || $remaining >= $violations} {
             set violations $remaining
             break
         }
@@ -226,6 +238,10 @@ for {set restart 0} {1} {incr restart} {
     utl::warn FLW 953 "[$net getName] rerouted whole after DRT-1231 on $pin_name"
 }
 utl::info FLW 954 "detailed route ended with $result violations"
+
+if {![design_is_routed -verbose]} {
+    utl::error FLW 956 "unrouted nets after the detailed route"
+}
 
 # ---------------------------------------------------------------------------
 # Fill, supplies and results
