@@ -109,6 +109,10 @@ Check                                 Figure                                 Res
                                       -396.8 ps (``func_aged`` slow), and in
                                       every mode 4 port nets (``cfg_wstrb``)
                                       without parasitics
+``make check-clock-insertion``        ``clk`` at SS 626.3 to 963.3 ps over   fail
+                                      37,548 sinks (skew 337.0 ps), banks
+                                      166 to 173 ps each; ``cfg_clk`` at SS
+                                      1,281.4 to 1,462.1 ps
 ===================================== ====================================== ======
 
 The flat timing of both netlists with their parasitics agrees with the

@@ -92,7 +92,7 @@ section Targets, and the figures from the runs named in the last column
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
 | Setup and hold after routing, all modes | 0 ps | bank: setup -19.8 ps at SS in `func_aged` (missed), hold met in every mode and corner; top: setup -728.0 ps at SS and hold -397.0 ps at SS in `func_aged` (missed) | bank sign-off of run 12, top sign-off of run 15 |
-| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | not run: the own check needs the routed top | |
+| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 963.3 ps insertion and 337.0 ps skew at SS across both levels, `cfg_clk` 1,462.1 ps at SS (missed) | `scripts/check_clocks.py insertion`, runs 12 and 15 |
 | Static IR drop | 2% (0.5% bank, 1.5% top) | bank 1.77% VDD, 1.82% VSS; top 2.18% VDD, 2.32% VSS (missed) | sign-off of runs 12 and 15 |
 | SLVT share of cells | at most 35% | bank 6.3%, top 14.4% routed | `scripts/check_cells.py`, runs 12 and 15 |
 | Hold-buffer area | at most 10% | bank 6.8%, top 0.0% (no hold repair at the top) | `scripts/check_cells.py`, runs 12 and 15 |
