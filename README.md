@@ -46,9 +46,10 @@ run.
   The routed bank was synthesized before the simulation-only check guards;
   the current RTL synthesizes to 26,084 cells where that netlist has 26,342,
   and sign-off's `rtl` check proves the routed netlist equal to the current
-  RTL. An ECO stage on the routed bank (`flow/iwt_bank/eco.tcl`) was written
-  and not finished: its incremental route did not converge within the run,
-  so no repaired bank exists.
+  RTL. An ECO stage on the routed bank (`flow/iwt_bank/eco.tcl`) repaired
+  slew and setup (-18.4 to +5.7 ps on the routed parasitics), but its
+  incremental route stood at 18,587 violations after one round and was
+  stopped (run 17), so no repaired bank exists.
 - Top (runs 14 to 16): on the first 75 um cross global routing overflowed by
   361,184, because the top holds about 94,000 placed cells against the
   estimate of 18,000. On a 150 um spine and a 20 um channel the overflow is
@@ -56,11 +57,12 @@ run.
   repair round of the detailed router, without timing repair (run 15).
   Its whole sign-off (`signoff run signoff/iwt_top.toml --record`, from the
   commit that built it) fails gatesim (that RTL's unguarded bank check),
-  equiv (bank scan inputs stitched after synthesis), lvs (1,563 shorts),
-  ir (2.18%/2.32% against 1.5%), electrical (10,699 slew pins at SS) and
-  slack (setup -728.0 ps and hold -397.0 ps in `func_aged`, with no timing
-  repair at the top); each stands in `signoff/pending`. The local queue update (run 16) was placed on the widened cross
-  at -429.0 ps (run 15: -498.5 ps) and TNS -104,876 ps (run 15: -375,540),
+  equiv (bank scan inputs stitched after synthesis), routing and lvs (1,563
+  shorts), ir (2.18%/2.32% against 1.5%), electrical (10,699 slew pins at
+  SS), clocks, and slack (setup -728.0 ps and hold -397.0 ps in
+  `func_aged`, with no timing repair at the top); each stands in
+  `signoff/pending`. The local queue update (run 16) was placed on the
+  widened cross at -429.0 ps (run 15: -498.5 ps) and TNS -104,876 ps (run 15: -375,540),
   and was not routed; the routed top is run 15's RTL.
 - The project's own checks exist and are seen to fail on bad inputs
   (`tests/`): flat timing across both levels, clock insertion and skew,
