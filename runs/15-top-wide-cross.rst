@@ -71,7 +71,10 @@ The whole sign-off of the routed top ran from the commit that built it
 (``signoff run signoff/iwt_top.toml --record -j 4``), with the bank's views
 and GDS of run 12. A first attempt at eight jobs was stopped by the machine's
 memory (exit 137) beside a bank ECO run, and the second ran alone at four.
-The checks that failed, and why:
+Its drc, rtl and mutants checks had not finished after 88 minutes, when the
+run was stopped to land the work, so their results are missing from this
+pass; the first attempt had passed mutants (2 of 2 items) before it was
+stopped. Every other check finished. The checks that failed, and why:
 
 ============ ==================================================================
 Check        Result
@@ -92,6 +95,10 @@ slack        setup -728.0 ps in ``func_aged`` at SS (2,555 of 30,937
              endpoints), from the flip broadcast into ``u_order/read_queue_a``;
              hold -397.0 ps (3,455 endpoints), from the event counters into
              ``u_config.cfg_rdata``
+clocks       clock slew over 50 ps at 17 pins at TT (137.2 ps at
+             ``u_order/in_flight[15]``), port skew 105.5 ps at the clock
+             divider's phase register against 55.6 ps
+routing      38 of 42 rule items, from the 50,701 routing violations
 ============ ==================================================================
 
 Own checks on the routed top

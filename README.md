@@ -61,7 +61,8 @@ run.
   shorts), ir (2.18%/2.32% against 1.5%), electrical (10,699 slew pins at
   SS), clocks, and slack (setup -728.0 ps and hold -397.0 ps in
   `func_aged`, with no timing repair at the top); each stands in
-  `signoff/pending`. The local queue update (run 16) was placed on the
+  `signoff/pending`. Its drc, rtl and mutants checks had not finished when
+  the run was stopped after 88 minutes, and have no result for this pass. The local queue update (run 16) was placed on the
   widened cross at -429.0 ps (run 15: -498.5 ps) and TNS -104,876 ps (run 15: -375,540),
   and was not routed; the routed top is run 15's RTL.
 - The project's own checks exist and are seen to fail on bad inputs
