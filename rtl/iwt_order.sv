@@ -328,10 +328,25 @@ module iwt_order
   // that bank and was ready at the last edge. The four candidates of this
   // cycle are left out. A queue whose grant is applied in this cycle offers
   // its successor instead of the head that it loses at the next edge.
-  always_comb begin
-    candidate_any = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      candidate_any = candidate_any | (candidate_onehot[bank] & {QUEUES{candidate_valid[bank]}});
+  //
+  // The queues that hold a candidate are registered with the candidates
+  // themselves. A picker's one-hot is zero exactly when its bank takes no
+  // candidate, so the register equals the candidates' one-hots under their
+  // valid bits, and the pick starts from a register of its own queue in
+  // place of the four valid bits' fan-out to every queue.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      candidate_any <= '0;
+    end
+    else begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        logic picked;
+        picked = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          picked = picked | pick_onehot[bank][queue];
+        end
+        candidate_any[queue] <= picked;
+      end
     end
   end
 
@@ -847,6 +862,21 @@ module iwt_order
     if (check_enable) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         assert (updating[queue] == (offered[queue] && granted_bank[head_node[queue][NODE_W-1 -: BANK_W]]));
+      end
+    end
+  end
+
+  // The registered candidate queues equal the candidates' one-hots under
+  // their valid bits
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        logic direct;
+        direct = 1'b0;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          direct = direct | (candidate_onehot[bank][queue] && candidate_valid[bank]);
+        end
+        assert (candidate_any[queue] == direct);
       end
     end
   end
