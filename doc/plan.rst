@@ -382,7 +382,9 @@ G + 1  update the granted queue moves its successor into its head and takes
 
 In the pick cycle each bank has a round-robin picker over the queues whose
 head lies in that bank and was ready at the previous edge. The queues picked
-at the previous edge are left out. A queue in its update cycle offers its
+at the previous edge are left out; each queue's candidate bit is registered
+with the pickers' one-hots, so that the exclusion starts from a register of
+the queue's own and not from the four candidates' valid bits. A queue in its update cycle offers its
 successor in place of its head, when the successor's ready bit is set. A
 head named by an event in this cycle is taken ahead of the picker's choice,
 with the event's node, so that the event compare reaches neither the
@@ -729,9 +731,11 @@ port and pipeline registers of the 512-bit line, and its first synthesis
 gives 55,071 cells and 8,134 um2 of standard cells. Sign-off allows 1.5
 times the planned 36,000 logic cells, buffers and ties aside, so the top
 may hold 54,000. With the registered update bit of each queue and the load
-enables of the commit and ingress port registers the top synthesizes to
+enables of the commit and ingress port registers the top synthesized to
 53,787, and registered pick requests or event matches in the order unit,
-about 2,200 cells each, do not fit. Placed with scan,
+about 2,200 cells each, did not fit. With each queue's candidate bit
+registered as well the top synthesizes to 52,243 (sign-off's size check,
+run 25). Placed with scan,
 the top holds about 94,000 cells and 13,500 um2, and on a cross of a 75 um
 spine and a 14 um channel (60.5% full) global routing overflowed by 361,184
 over the whole cross. The spine and the channel were therefore widened to

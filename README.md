@@ -30,13 +30,14 @@ run.
 
 - RTL: the order unit picks a candidate queue per bank, grants one, and the
   granted queue applies its own update one edge later (datasheet, section
-  6.2). Each queue's update bit is registered at the grant, and an
-  assertion checks in every bench run that it equals its direct form. The
+  6.2). Each queue's update bit is registered at the grant, and so is
+  the bit that marks a queue holding a candidate; assertions check in
+  every bench run that both equal their direct forms. The
   commit port and the ingress unit's bank-port registers load through
   enables, not clock gates. Registered pick requests and event matches,
   tried in runs 18 to 21, took the synthesized top to 60,096 logic cells
   against sign-off's 54,000 and were withdrawn (run 23); the current RTL
-  gives 53,787. The device-bias latency is 13 cycles (limit 14), checked by
+  gives 52,243 (run 25). The device-bias latency is 13 cycles (limit 14), checked by
   the bench. One queue alone commits
   442.5 writes per kcycle against one write per cycle;
   `tests/test_single_queue.py` holds it to 1000 as an expected failure,
