@@ -9,3 +9,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 set_wire_rc -clock -layer [lindex $::grade::clock_layers_iwt_top 0]
 
 detach_macro_clocks
+
+# cfg_clk's gate gets its place on the clk tree after the tree is built
+source [file join [file dirname [info script]] divider_clock.tcl]
+detach_divider_clock

@@ -19,12 +19,26 @@ set fence_density 0.40
 set fenced {u_order/* u_flip_seq/*}
 
 # The fence spans the band between the two register files' outer edges
+# (TOP_FENCE_BAND regfiles), or the spine between the banks less a margin
+# at each side (TOP_FENCE_BAND spine), which makes the unit nearly square
+# and brings it nearer the banks' port edges
 set south_bank [find_instance iwt_bank *u_bank0]
 set north_bank [find_instance iwt_bank *u_bank3]
 set links_low  [find_instance fakeregfile_128x64 *u_links_low*]
 set links_high [find_instance fakeregfile_128x64 *u_links_high*]
-set band_low     [microns [[$links_low getBBox] yMin]]
-set band_high    [microns [[$links_high getBBox] yMax]]
+switch -- $::env(TOP_FENCE_BAND) {
+    regfiles {
+        set band_low  [microns [[$links_low getBBox] yMin]]
+        set band_high [microns [[$links_high getBBox] yMax]]
+    }
+    spine {
+        set band_low  [expr {[microns [[$south_bank getBBox] yMax]] + $::env(TOP_FENCE_MARGIN)}]
+        set band_high [expr {[microns [[$north_bank getBBox] yMin]] - $::env(TOP_FENCE_MARGIN)}]
+    }
+    default {
+        utl::error FLW 922 "TOP_FENCE_BAND is $::env(TOP_FENCE_BAND), not regfiles or spine"
+    }
+}
 set channel_low  [microns [[$south_bank getBBox] xMax]]
 set channel_high [microns [[$north_bank getBBox] xMin]]
 

@@ -13,3 +13,8 @@ TOP_LEGALISER := -max_displacement {1500 300}
 # the clock tree take over.
 TOP_TIMING_DRIVEN := 0
 
+
+# The order unit's fence spans the band between its register files' outer
+# edges (flow/iwt_top/fence.tcl); the alternative is the spine less a margin
+TOP_FENCE_BAND   := regfiles
+TOP_FENCE_MARGIN := 10

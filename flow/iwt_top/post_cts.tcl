@@ -3,4 +3,15 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] divider_clock.tcl]
+
+# cfg_clk's gate is hung on the built clk tree ahead of the repairs, on the
+# propagated tree that the common steps have set up, so that both repairs
+# see the final tree (divider_clock.tcl)
+rename ::repair_timing_helper ::bounded_repair_timing
+proc ::repair_timing_helper {args} {
+  attach_divider_clock
+  ::bounded_repair_timing
+}
+
 source [file join [file dirname [info script]] .. common post_cts.tcl]

@@ -7,8 +7,33 @@
 # iterations stopped it with an assertion in the resizer's journal (run 13).
 # It now works on the worst share of the violating endpoints and stops
 # after a fixed number of passes. Hold is repaired in a call of its own.
+#
+# The setup repair of run 24's tree stage reached -156.5 ps in 170
+# iterations and then took buffers out and put them back for 720 more, so
+# its iterations are bounded too (flow/iwt_top/repair.mk).
 proc ::repair_timing_helper {args} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS) \
-      -max_passes $::env(TOP_REPAIR_PASSES) -verbose
+      -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS) -verbose
+  repair_hold_within_clocks
+}
+
+# With the slow and fast corners loaded in one session, cfg_clk gets the
+# slow corner's latency up to its divider at the fast corner too, so the
+# hold checks between clk and cfg_clk read misses that the sign-off timer,
+# one corner at a time, does not see: run 25's tree stage read -359.9 ps at
+# u_counters/clear_prev and -308.6 ps at u_config/cfg_rdata and had put in
+# 6,342 hold buffers after 3,200 iterations. The flow's hold repair leaves
+# those crossings out; the sign-off timer checks them with the constraints
+# as written, which hold no such exception.
+proc ::repair_hold_within_clocks {} {
+  set crossings {{clk cfg_clk} {cfg_clk clk}}
+  foreach pair $crossings {
+    lassign $pair from to
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  foreach pair $crossings {
+    lassign $pair from to
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
 }
