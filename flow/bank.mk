@@ -137,7 +137,7 @@ BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/iwt_bank/eco
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
 include flow/iwt_bank/eco.mk
-$(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/iwt_bank/eco.mk flow/iwt_bank/hold.mk flow/iwt_bank/route.mk))
+$(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/iwt_bank/eco.mk flow/iwt_bank/hold.mk flow/iwt_bank/route.mk flow/iwt_bank/detail.mk))
 $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-eco.sha
 	mkdir -p $(BANK_ECO_RESULTS)
 	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
@@ -146,7 +146,7 @@ $(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-eco
 	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(BANK_ECO_CAP_MARGIN) \
 	    ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
 	    ECO_GLOBAL_ROUTE='$(BANK_ECO_GLOBAL_ROUTE)' ECO_DETAIL_ROUNDS=$(BANK_ECO_DETAIL_ROUNDS) \
-	    ECO_ROUTE_RESTARTS=$(BANK_ECO_ROUTE_RESTARTS) \
+	    ECO_ROUTE_RESTARTS=$(BANK_ECO_ROUTE_RESTARTS) ECO_ROUTE_MODE=$(BANK_ECO_ROUTE_MODE) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(BANK_ECO_RESULTS)/6_final.odb: $(BANK_ECO_RESULTS)/6_1_fill.odb

@@ -29,9 +29,17 @@ BANK_ECO_HOLD_MARGIN := $(BANK_HOLD_MARGIN)
 # (flow/iwt_bank/route.mk)
 BANK_ECO_GLOBAL_ROUTE := -allow_congestion -congestion_iterations $(BANK_INCREMENTAL_ROUNDS)
 
-# Search-and-repair rounds of the detailed router at most. It also stops
-# once a round leaves as many violations as the round before.
-BANK_ECO_DETAIL_ROUNDS := 20
+# The incremental mode keeps the wires of every net that the repair did not
+# touch; in run 19's ECO its route stood at 3,633 violations after three
+# rounds and about 70 minutes. The full mode takes the wires off every
+# signal net and routes the bank again from the new guides with the flow's
+# own schedule, which left 6 violations on run 19's placement.
+BANK_ECO_ROUTE_MODE := full
+
+# Rounds of the detailed router at most: in the full mode the flow's round
+# limit (flow/iwt_bank/detail.mk); in the incremental mode search-and-repair
+# rounds, stopping once a round leaves as many violations as the one before
+BANK_ECO_DETAIL_ROUNDS := $(if $(filter full,$(BANK_ECO_ROUTE_MODE)),$(BANK_DETAIL_ROUNDS),20)
 
 # Restarts of the detailed route after DRT-1231 on an untouched net
 BANK_ECO_ROUTE_RESTARTS := 3

@@ -159,7 +159,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# In the full mode every signal net loses its wires, and the detailed
+# router routes the whole bank again from the new guides, as in the flow
 set rerouted 0
+if {$::env(ECO_ROUTE_MODE) eq "full"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    set routed_before [dict create]
+} elseif {$::env(ECO_ROUTE_MODE) ne "incremental"} {
+    utl::error FLW 957 "ECO_ROUTE_MODE is $::env(ECO_ROUTE_MODE), not full or incremental"
+}
 dict for {name pins} $routed_before {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
@@ -219,10 +231,22 @@ proc route_rounds {rounds} {
     return $violations
 }
 
+# The full mode routes with the flow's own schedule and round limit
+proc route_full {} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log \
+        -droute_end_iter $::env(ECO_DETAIL_ROUNDS) -drc_report_iter_step 5 -verbose 1
+    return [detailed_route_num_drvs]
+}
+
 # The initial round can stop with DRT-1231 on a pin of a net that kept its
 # wires (a pin without an access point inside its routing window). That net
 # then loses its wires as well, and the route starts again.
-for {set restart 0} {1} {incr restart} {
+for {set restart 0} {$::env(ECO_ROUTE_MODE) eq "full"} {incr restart} {
+    set result [route_full]
+    break
+}
+for {set restart 0} {$::env(ECO_ROUTE_MODE) eq "incremental"} {incr restart} {
     utl::teeStringBegin
     set failed [catch {route_rounds $::env(ECO_DETAIL_ROUNDS)} result]
     set log [utl::teeStringEnd]
