@@ -41,6 +41,7 @@ module iwt_order
   logic [BANKS-1:0]              ready_valid_r;
   logic [BANKS-1:0][ENTRY_W-1:0] ready_entry_r;
   logic [BANKS-1:0]              ignore;
+  logic [BANKS-1:0]              ignore_next;
   logic [BANKS-1:0]              event_valid;
   logic                          flip_window;
   logic [TRACKER_ENTRIES-1:0]    node_ready [BANKS];
@@ -213,15 +214,14 @@ module iwt_order
   // Events of a bank are dropped from the broadcast up to and including the
   // cycle of its flp_done, because the bank reports every entry that is
   // still ready again after it.
+  assign ignore_next = flip_broadcast ? '1 : ignore & ~bank_done;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       ignore <= '0;
     end
-    else if (flip_broadcast) begin
-      ignore <= '1;
-    end
     else begin
-      ignore <= ignore & ~bank_done;
+      ignore <= ignore_next;
     end
   end
 
@@ -230,6 +230,32 @@ module iwt_order
   // follows before the last flp_done
   assign flip_window = flip_broadcast || |ignore;
   assign event_valid = ready_valid_r & ~ignore;
+
+  // The head compare of every queue takes the events from copies of their
+  // registers, one copy for each group of EVENT_GROUP queues, so that no
+  // event register drives the compares of all queues across the unit. A
+  // copy's valid bits are loaded with the events that the next cycle keeps,
+  // and equal event_valid. The copies are kept apart in synthesis.
+  localparam int EVENT_GROUP  = 16;
+  localparam int EVENT_COPIES = QUEUES / EVENT_GROUP;
+
+  logic [BANKS-1:0]              event_valid_copy [EVENT_COPIES];
+  logic [BANKS-1:0][ENTRY_W-1:0] event_entry_copy [EVENT_COPIES];
+
+  for (genvar copy = 0; copy < EVENT_COPIES; copy++) begin : g_event_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        event_valid_copy[copy] <= '0;
+      end
+      else begin
+        event_valid_copy[copy] <= ready_valid & ~ignore_next;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      event_entry_copy[copy] <= ready_entry;
+    end
+  end
 
   // Event of this cycle for a node
   function automatic logic event_hit(input logic [BANKS-1:0]              valid,
@@ -246,8 +272,8 @@ module iwt_order
     head_hit = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        event_match[bank][queue] = event_valid[bank] && head_valid[queue]
-                                && head_node[queue] == {BANK_W'(bank), ready_entry_r[bank]};
+        event_match[bank][queue] = event_valid_copy[queue / EVENT_GROUP][bank] && head_valid[queue]
+                                && head_node[queue] == {BANK_W'(bank), event_entry_copy[queue / EVENT_GROUP][bank]};
       end
       head_hit = head_hit | event_match[bank];
     end
@@ -862,6 +888,16 @@ module iwt_order
     if (check_enable) begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         assert (updating[queue] == (offered[queue] && granted_bank[head_node[queue][NODE_W-1 -: BANK_W]]));
+      end
+    end
+  end
+
+  // Every copy of the event registers equals the events of its cycle
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      for (int copy = 0; copy < EVENT_COPIES; copy++) begin
+        assert (event_valid_copy[copy] == event_valid);
+        assert (event_entry_copy[copy] == ready_entry_r);
       end
     end
   end

@@ -50,4 +50,6 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 23  iwt_top  64      synthesis \-      \-         \-    \-       \-     \-           ``23-top-load-enables.rst``
 24  iwt_top  64      placement -122.1  -1,829     +19.1 \-       \-     14,346       ``24-top-current-rtl.rst``
 24  iwt_top  64      cts       -155.5  \-         \-    \-       \-     \-           ``24-top-current-rtl.rst``
+25  iwt_top  64      placement -166.9  -19,367    +18.4 12,570   \-     \-           ``25-top-registered-candidates.rst``
+25  iwt_top  64      cts       -194.2  \-         \-    \-       \-     \-           ``25-top-registered-candidates.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
