@@ -94,15 +94,15 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/iw
 
 top-place: $(TOP_RESULTS)/3_place.odb
 
-include flow/iwt_top/place.mk flow/iwt_top/repair.mk
+include flow/iwt_top/place.mk
 $(eval $(call content_stamp,top-place,flow/iwt_top/place.mk flow/iwt_top/fence.tcl flow/iwt_top/unfence.tcl flow/iwt_top/place_repair.tcl \
-    flow/iwt_top/hold.mk flow/iwt_top/repair.mk flow/common/scan_stitch.tcl flow/common/scan_enable.tcl flow/common/scan_exceptions.tcl))
+    flow/iwt_top/hold.mk flow/common/scan_stitch.tcl flow/common/scan_enable.tcl flow/common/scan_exceptions.tcl))
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sha
 	$(TOP_ORFS) DETAIL_PLACEMENT_ARGS='$(TOP_LEGALISER)' GPL_TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) \
 	    POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/common/scan_enable.tcl \
 	    PRE_DETAIL_PLACE_TCL=$(CURDIR)/flow/iwt_top/place_repair.tcl \
 	    TOP_FENCE_BAND=$(TOP_FENCE_BAND) TOP_FENCE_MARGIN=$(TOP_FENCE_MARGIN) \
-	    TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) TOP_REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS) do-place
+	    TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) do-place
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing, fill and GDS
@@ -116,18 +116,17 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 
 include flow/iwt_top/hold.mk
 $(eval $(call content_stamp,top-cts,flow/iwt_top/clock.tcl flow/common/post_cts.tcl flow/common/scan_exceptions.tcl flow/common/setup.tcl flow/iwt_top/hold.mk \
-    flow/iwt_top/post_cts.tcl flow/iwt_top/repair.tcl flow/iwt_top/repair.mk flow/iwt_top/divider_clock.tcl))
+    flow/iwt_top/post_cts.tcl flow/iwt_top/repair.tcl flow/iwt_top/divider_clock.tcl))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sha $(TOP_LIBS)
 	$(TOP_ORFS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) \
-	    TOP_REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS) \
 	    POST_CTS_TCL=$(CURDIR)/flow/iwt_top/post_cts.tcl do-cts
 
 include flow/iwt_top/route.mk
 $(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/common/incremental_route.tcl flow/iwt_top/route.mk flow/iwt_top/hold.mk flow/iwt_top/global_route.tcl \
-    flow/iwt_top/repair.tcl flow/iwt_top/repair.mk))
+    flow/iwt_top/repair.tcl))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
-	    TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) TOP_REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS) \
+	    TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/iwt_top/global_route.tcl \
 	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(TOP_SKIP_ANTENNA_REPAIR) \
 	    SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) do-5_1_grt

@@ -16,4 +16,4 @@ source [file join [file dirname [info script]] .. common scan_exceptions.tcl]
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS) \
-    -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS) -verbose
+    -max_passes $::env(TOP_REPAIR_PASSES) -verbose

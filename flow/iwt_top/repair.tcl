@@ -8,12 +8,12 @@
 # It now works on the worst share of the violating endpoints and stops
 # after a fixed number of passes. Hold is repaired in a call of its own.
 #
-# The setup repair of run 24's tree stage reached -156.5 ps in 170
-# iterations and then took buffers out and put them back for 720 more, so
-# its iterations are bounded too (flow/iwt_top/repair.mk).
+# A bound on its iterations (-max_iterations) still stops it with that
+# assertion when the bound is reached (run 26's placement stage), so the
+# number of passes is the only bound.
 proc ::repair_timing_helper {args} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS) \
-      -max_passes $::env(TOP_REPAIR_PASSES) -max_iterations $::env(TOP_REPAIR_ITERATIONS) -verbose
+      -max_passes $::env(TOP_REPAIR_PASSES) -verbose
   repair_hold_within_clocks
 }
 
