@@ -79,8 +79,10 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb flow/iwt_top/outlin
                                   flow/iwt_top/pins.tcl flow/common/routing.tcl flow/common/scan_swap.tcl
 	$(TOP_ORFS) do-2_1_floorplan
 
-$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb flow/iwt_top/macros.tcl
-	$(TOP_ORFS) do-2_2_floorplan_macro
+include flow/iwt_top/links.mk
+$(eval $(call content_stamp,top-macros,flow/iwt_top/macros.tcl flow/iwt_top/order_area.tcl flow/iwt_top/links.mk))
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(STAMPS)/top-macros.sha
+	$(TOP_ORFS) TOP_LINKS_PLACE=$(TOP_LINKS_PLACE) do-2_2_floorplan_macro
 
 $(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP_RESULTS)/2_2_floorplan_macro.odb flow/iwt_top/tapcell.tcl
 	$(TOP_ORFS) do-2_3_floorplan_tapcell
@@ -95,7 +97,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/iw
 top-place: $(TOP_RESULTS)/3_place.odb
 
 include flow/iwt_top/place.mk
-$(eval $(call content_stamp,top-place,flow/iwt_top/place.mk flow/iwt_top/fence.tcl flow/iwt_top/unfence.tcl flow/iwt_top/place_repair.tcl \
+$(eval $(call content_stamp,top-place,flow/iwt_top/place.mk flow/iwt_top/fence.tcl flow/iwt_top/order_area.tcl flow/iwt_top/unfence.tcl flow/iwt_top/place_repair.tcl \
     flow/iwt_top/hold.mk flow/common/scan_stitch.tcl flow/common/scan_enable.tcl flow/common/scan_exceptions.tcl))
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.sha
 	$(TOP_ORFS) DETAIL_PLACEMENT_ARGS='$(TOP_LEGALISER)' GPL_TIMING_DRIVEN=$(TOP_TIMING_DRIVEN) \

@@ -7,16 +7,12 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 # The order unit's grant loop reaches all 64 queues in one cycle. Left to
 # the placer, its cells spread among the ingress and commit datapaths along
 # the spine, so the unit is fenced where the spine meets the channel,
-# between its two register files. The flip sequencer joins it, because its
-# broadcast register starts the unit's event compare. The fence is as high
-# as the band between the files and as wide as the cells need at the fence
-# density. Other
-# cells may enter it, since repair buffers on nets through it join no group.
-# At a density of 0.55 the fence overflowed global routing by 184,217, most
-# of it over the fence, so the unit is spread to 0.40.
+# between its two register files. The fence is as high as the band between
+# the files and as wide as the cells need at the fence density
+# (flow/iwt_top/order_area.tcl). Other cells may enter it, since repair
+# buffers on nets through it join no group.
+source [file join [file dirname [info script]] order_area.tcl]
 set block [ord::get_db_block]
-set fence_density 0.40
-set fenced {u_order/* u_flip_seq/*}
 
 # The fence spans the band between the two register files' outer edges
 # (TOP_FENCE_BAND regfiles), or the spine between the banks less a margin
@@ -42,31 +38,12 @@ switch -- $::env(TOP_FENCE_BAND) {
 set channel_low  [microns [[$south_bank getBBox] xMax]]
 set channel_high [microns [[$north_bank getBBox] xMin]]
 
-set members {}
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set member 0
-    foreach pattern $fenced {
-        set member [expr {$member || [string match $pattern [$inst getName]]}]
-    }
-    if {!$member} continue
-    lappend members $inst
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-if {[llength $members] == 0} {
-    utl::error FLW 920 "no cell of $fenced to fence; the netlist must keep their hierarchy"
-}
+lassign [order_fence_members] members area
 
 # The register files inside the box take room from the cells
 set height [expr {$band_high - $band_low}]
-set width  [expr {$area / $fence_density / $height}]
+set width  [order_fence_width $area $height [list $links_low $links_high]]
 set centre [expr {($channel_low + $channel_high) / 2}]
-foreach links [list $links_low $links_high] {
-    set box [$links getBBox]
-    set width [expr {$width + [microns [$box getDX]] * [microns [$box getDY]] / $height / 2}]
-}
 
 set left   [expr {$centre - $width / 2}]
 set right  [expr {$centre + $width / 2}]

@@ -73,6 +73,34 @@ set order_band 75.0
 set band_low  [expr {floor((($spine_low + $spine_high - $order_band) / 2 - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 set band_high [expr {$band_low + ceil($order_band / $row_height) * $row_height}]
 
-place_at $links_low [expr {$channel_high + $channel_gap}] [expr {$band_low + $side_gap}] R0
-place_at $links_high [expr {$channel_low - $channel_gap - [macro_width $links_high]}] \
-    [expr {$band_high - $side_gap - [macro_height $links_high]}] MY
+set links_low_y  [expr {$band_low + $side_gap}]
+set links_high_y [expr {$band_high - $side_gap - [macro_height $links_high]}]
+
+# TOP_LINKS_PLACE centre: each file stands beside the channel, inside the
+# order unit's fence. Every horizontal track on M1 to M4 across a file is
+# then lost to the unit's own nets, which run from one side of the file to
+# the other: runs 25 and 26 overflowed global routing by 12,570 and 13,514,
+# most of it over the two files. TOP_LINKS_PLACE ends: the files stand at
+# the fence's west and east ends (flow/iwt_top/order_area.tcl gives its
+# width), with their pin edges facing into the unit, so that the unit's
+# nets no longer cross them.
+switch -- $::env(TOP_LINKS_PLACE) {
+    centre {
+        set links_low_x  [expr {$channel_high + $channel_gap}]
+        set links_high_x [expr {$channel_low - $channel_gap - [macro_width $links_high]}]
+    }
+    ends {
+        source [file join [file dirname [info script]] order_area.tcl]
+        lassign [order_fence_members] members area
+        set height [expr {$links_high_y + [macro_height $links_high] - $links_low_y}]
+        set width  [order_fence_width $area $height [list $links_low $links_high]]
+        set centre [expr {($channel_low + $channel_high) / 2}]
+        set links_high_x [expr {ceil(($centre - $width / 2) / 0.054) * 0.054}]
+        set links_low_x  [expr {floor(($centre + $width / 2 - [macro_width $links_low]) / 0.054) * 0.054}]
+    }
+    default {
+        utl::error FLW 212 "TOP_LINKS_PLACE is $::env(TOP_LINKS_PLACE), not centre or ends"
+    }
+}
+place_at $links_low $links_low_x $links_low_y R0
+place_at $links_high $links_high_x $links_high_y MY
