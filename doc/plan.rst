@@ -754,7 +754,11 @@ and M7 at the top. The insertion delay limit is 595 ps for ``clk`` and
 file clock pins are taken off the clock before the tree is built and each is
 then connected to the leaf net of its nearest register, so that the memories
 are clocked with the registers they exchange data with, not on a separate
-macro tree.
+macro tree. The ``cfg_clk`` divider gate is taken off ``clk`` in the same
+way and then connected to the net of the ``clk`` tree whose arrival, with the
+gate and the ``cfg_clk`` tree below it, brings the ``cfg_clk`` registers
+nearest the median arrival of the ``clk`` registers, so that the paths
+between the two clocks see about equal latency at both ends.
 
 Banks route signals on M1 to M6 and carry their supply straps on M5 and M6,
 with block pins on M6. The top routes signals on M1 to M7 and carries its

@@ -11,3 +11,8 @@ TOP_HOLD_MARGIN := 10
 # endpoints and stops after this many passes (flow/iwt_top/repair.tcl)
 TOP_REPAIR_TNS    := 10
 TOP_REPAIR_PASSES := 20
+
+# After the tree the repair stops after two passes: run 26's tree stage
+# ran 1,080 iterations in over two hours at twenty passes, and stood
+# between -156 and -174 ps from its 480th iteration on
+TOP_TREE_REPAIR_PASSES := 2

@@ -5,4 +5,7 @@
 # centre: beside the channel, inside the order unit's fence; ends: at the
 # fence's west and east ends, pin edges facing into the unit
 # (flow/iwt_top/macros.tcl)
-TOP_LINKS_PLACE := centre
+# Run 29 placed with the files at the fence's ends at -144.2 ps (run 26,
+# beside the channel: -145.5 ps) and overflowed global routing by 447 in
+# place of 13,514
+TOP_LINKS_PLACE := ends
