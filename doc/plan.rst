@@ -705,8 +705,10 @@ that every bank's port edge faces the spine. The core is two banks and a
 high, 272.8 by 397.4 um. Ingress stands at the spine's west end beside the
 ``d2h_`` pins and the commit unit at its east end beside the ``cmt_`` pins,
 with the order unit at the centre. The two register files bound a band of
-75 um at the spine's middle, one on each side of the channel, so that no
-vertical cut crosses both. The snoop arbiter is at the channel's north end beside the ``snp_``
+75 um at the spine's middle, one in each half of the band, so that no
+vertical cut crosses both, and each stands at one end of the order unit's
+fence with its pin edge facing into the unit: the file of banks 2 and 3 at
+the west end, that of banks 0 and 1 at the east end. The snoop arbiter is at the channel's north end beside the ``snp_``
 pins, and the configuration block at its south end beside the ``cfg_`` pins.
 Standard cells are placed only in the cross, which has rows throughout,
 because the 80 ps transition limit needs repeaters on every long net.
@@ -741,7 +743,11 @@ spine and a 14 um channel (60.5% full) global routing overflowed by 361,184
 over the whole cross. The spine and the channel were therefore widened to
 150 and 20 um, which gives a cross of 45,810 um2, 31.8% full after placement
 at a placement density of 0.36, and an overflow of 13,063. The die is 274.91
-by 399.60 um, an aspect of 1.45.
+by 399.60 um, an aspect of 1.45. Most of the remaining overflow lay over the
+register files, which then stood beside the channel inside the fence, so
+that every track on M1 to M4 across them was lost to the unit's own nets
+(13,514 in run 26); with the files at the fence's ends the overflow of the
+placed top fell to 447 at the same placed slack (run 29).
 
 11. Clocks, Power and Layers
 ============================
