@@ -36,9 +36,13 @@ run.
   commit port and the ingress unit's bank-port registers load through
   enables, not clock gates. Registered pick requests and event matches,
   tried in runs 18 to 21, took the synthesized top to 60,096 logic cells
-  against sign-off's 54,000 and were withdrawn (run 23); the current RTL
-  gives 52,243 (run 25). The device-bias latency is 13 cycles (limit 14), checked by
-  the bench. One queue alone commits
+  against sign-off's 54,000 and were withdrawn (run 23). The head compare
+  of each group of 16 queues takes the banks' ready events from a copy of
+  the event registers of its own, and an assertion checks in every bench
+  run that each copy equals the events (run 26). The current RTL gives
+  52,302 logic cells (sign-off's size check on run 26's synthesis). The
+  device-bias latency is 13 cycles (limit 14), checked by the bench. One
+  queue alone commits
   442.5 writes per kcycle against one write per cycle;
   `tests/test_single_queue.py` holds it to 1000 as an expected failure,
   listed in `signoff/pending` (finding 14, open).
@@ -55,20 +59,24 @@ run.
   the flow's extraction with 148 slew and 194 hold buffers, but its
   incremental route stood at 3,633 violations after three passes and was
   stopped, so the signed figures are the base bank's.
-- Top: the routed top is still run 15's, from the RTL before the changes
-  above, with its sign-off misses in `signoff/pending`. Runs 18 to 22
-  placed versions of the order unit on the widened cross. A bounded setup
-  repair in the placement stage (run 22) took the placed top from
-  -531.7 ps to -188.7 ps (TNS -111,779 to -1,840 ps), with four endpoints
-  beyond -55 ps. After the tree (run 22) setup stood at -218.7 ps on the
-  two clock gates that have since become load enables, and the hold repair
-  met -871 ps on paths from `clk` into `cfg_clk`, whose tree starts at the
-  divider's gate, behind the `clk` latency. That tree has not been balanced
-  yet. The current RTL, with the same repair, places at -122.1 ps and TNS
-  -1,829 ps (run 24), led by bank 3's round-robin pick into its candidate
-  register. Its tree stage's setup repair stood at -155.5 ps, led by the
-  flip sequencer's page register after the ingress slot gates' enables,
-  when it was stopped before hold repair.
+- Top: the routed top is still run 15's, from an earlier RTL, with its
+  sign-off misses in `signoff/pending`. The current RTL places at
+  -145.5 ps (TNS -5,042 ps, run 26), with 32 endpoints beyond -55 ps, all
+  in the round-robin pick of the order unit into its candidate registers,
+  where most of each path is wire across the unit's 153 um fence. With
+  the unit's two link register files beside the channel, inside the
+  fence, the unit's own nets crossed them and global routing of the
+  placed top overflowed by 13,514 (run 26); with the files at the fence's
+  ends it overflowed by 447 at the same placed slack, -144.2 ps (run 29),
+  and that is now the floorplan. A fence over the whole spine was worse on
+  both (run 27). `cfg_clk`'s gate is now hung on the built `clk` tree
+  where its registers come nearest `clk`'s median arrival (26.3 ps apart
+  in run 26, where before it sat behind the whole `clk` latency), and the
+  flow's hold repair leaves the `clk` and `cfg_clk` crossings to sign-off,
+  since with both corners loaded the flow reads false hold misses there.
+  The tree stage's setup repair stood at -156 to -174 ps for two hours
+  (run 26) and now stops after two passes. No current-RTL top has been
+  routed.
 - Mutants at the top: 27 of 30 are caught. The three survivors were each
   applied by hand and traced, and none can be seen at the ports in legal
   operation: the bank tracker's `sent_select` with `ord_ready_valid` stuck
@@ -98,10 +106,10 @@ section Targets, and the figures from the runs named in the last column
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
 | Single-queue device-bias rate | 1000 writes per kcycle (review finding 14) | 442.5 (missed) | bench `test=workload`, `tests/test_single_queue.py` |
 | Bank cells at synthesis | about 26,000 | 26,084 | run 19, current RTL |
-| Top cells at synthesis | about 18,000 | 66,402 (missed) | top synthesis of the current RTL, run 23; datasheet section 10.2 |
+| Top cells at synthesis | about 18,000 | 57,286 (missed; 52,302 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 26, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | -8.3 ps with scan | run 07, ideal clocks |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -122.1 ps with scan (missed; TNS -1,829 ps) | run 24, current RTL, ideal clocks, with setup repair in the placement stage |
-| Top global-route overflow | 0 | 13,063 (missed) | run 15, widened cross; 361,184 on the first cross (run 14) |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -144.2 ps with scan (missed; TNS -12,231 ps); -145.5 ps with the register files beside the channel (run 26) | run 29, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
+| Top global-route overflow | 0 | 447 (missed), global route of the placed top alone | run 29, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 19 |
 | Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
