@@ -46,19 +46,19 @@ run.
   442.5 writes per kcycle against one write per cycle;
   `tests/test_single_queue.py` holds it to 1000 as an expected failure,
   listed in `signoff/pending` (finding 14, open).
-- Bank (run 19): rebuilt from synthesis with its own M5 straps over each
-  SRAM, 20% slew and load margins in repair, a lighter ingress corner and
-  six detailed-route rounds. Global routing had no overflow and the
-  detailed router left 6 violations. Its whole sign-off
-  (`signoff run signoff/iwt_bank.toml --record`) passes 20 checks, IR
-  (0.45% against 0.5%) and LVS among them for the first time, and leaves
-  routing (5 markers), drc (one V5 spacing marker), slack (setup -32.2 ps
-  at SS in `func_aged`, 29 endpoints; hold met), electrical (193 slew pins
-  at SS) and clocks (one clock pin at 61.0 ps of slew at TT) open. The ECO
-  stage on the routed bank (`make bank-eco`) repaired setup to +5.9 ps on
-  the flow's extraction with 148 slew and 194 hold buffers, but its
-  incremental route stood at 3,633 violations after three passes and was
-  stopped, so the signed figures are the base bank's.
+- Bank (run 28): run 19's flow, with its own M5 straps over each SRAM,
+  20% slew and load margins in repair, a lighter ingress corner and six
+  detailed-route rounds, built again on a new machine. Global routing had
+  no overflow and the detailed router ended with no violation. Its whole
+  sign-off (`signoff run signoff/iwt_bank.toml`) passes every check but
+  two, routing, drc, clocks, LVS, IR (0.45% against 0.5%) and
+  gate-level simulation among them; slack (setup -26.8 ps at SS in
+  `func_aged`, 17 endpoints; hold met, +3.4 ps at FF) and electrical (138
+  slew pins at SS) stay open, since no repair runs after detailed
+  routing. The ECO stage on the routed bank (`make bank-eco`) repaired
+  run 19's setup to +5.9 ps, but its incremental route stood at 3,633
+  violations after three passes; it now also has a full mode that routes
+  every signal net again, which is the default.
 - Top: the routed top is still run 15's, from an earlier RTL, with its
   sign-off misses in `signoff/pending`. The current RTL places at
   -145.5 ps (TNS -5,042 ps, run 26), with 32 endpoints beyond -55 ps, all
@@ -105,23 +105,23 @@ section Targets, and the figures from the runs named in the last column
 | Device-bias latency | at most 14 cycles | 13 | bench `test=latency`, same run |
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
 | Single-queue device-bias rate | 1000 writes per kcycle (review finding 14) | 442.5 (missed) | bench `test=workload`, `tests/test_single_queue.py` |
-| Bank cells at synthesis | about 26,000 | 26,084 | run 19, current RTL |
+| Bank cells at synthesis | about 26,000 | 26,084 | sign-off size check, run 28, current RTL |
 | Top cells at synthesis | about 18,000 | 57,286 (missed; 52,302 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 26, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | -8.3 ps with scan | run 07, ideal clocks |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -144.2 ps with scan (missed; TNS -12,231 ps); -145.5 ps with the register files beside the channel (run 26) | run 29, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
 | Top global-route overflow | 0 | 447 (missed), global route of the placed top alone | run 29, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
-| Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 19 |
+| Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
 | Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank |
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
-| Setup and hold after routing, all modes | 0 ps | bank: setup -32.2 ps at SS in `func_aged` (missed), hold met in every mode and corner (+3.1 ps at FF); top: setup -728.0 ps at SS and hold -397.0 ps at SS in `func_aged` (missed) | bank sign-off of run 19, top sign-off of run 15 |
+| Setup and hold after routing, all modes | 0 ps | bank: setup -26.8 ps at SS in `func_aged` (missed), hold met in every mode and corner (+3.4 ps at FF); top: setup -728.0 ps at SS and hold -397.0 ps at SS in `func_aged` (missed) | bank sign-off of run 28, top sign-off of run 15 |
 | Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 963.3 ps insertion and 337.0 ps skew at SS across both levels, `cfg_clk` 1,462.1 ps at SS (missed) | `scripts/check_clocks.py insertion`, runs 12 and 15 (not measured on run 19's bank, since the routed top is run 15's) |
-| Static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.45%; top 2.18% VDD, 2.32% VSS (missed) | sign-off of runs 19 and 15 |
-| SLVT share of cells | at most 35% | bank 5.2%, top 14.4% routed | `scripts/check_cells.py`, runs 19 and 15 |
-| Hold-buffer area | at most 10% | bank 4.4%, top 0.0% (no hold repair at the top in run 15) | `scripts/check_cells.py`, runs 19 and 15 |
-| Clock nets above the leaf below their layers | 0 | bank 16 of 234, top 42 of 372 (missed) | `scripts/check_clocks.py layers`, runs 19 and 15 |
+| Static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.45%; top 2.18% VDD, 2.32% VSS (missed) | sign-off of runs 28 and 15 |
+| SLVT share of cells | at most 35% | bank 5.2%, top 14.4% routed | `scripts/check_cells.py`, runs 28 and 15 |
+| Hold-buffer area | at most 10% | bank 4.2%, top 0.0% (no hold repair at the top in run 15) | `scripts/check_cells.py`, runs 28 and 15 |
+| Clock nets above the leaf below their layers | 0 | bank 17 of 234, top 42 of 372 (missed) | `scripts/check_clocks.py layers`, runs 28 and 15 |
 
 ## Use
 
