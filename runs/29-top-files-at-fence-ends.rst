@@ -48,4 +48,6 @@ travel farther to the successor registers (``u_links_low`` to
    :width: 60%
 
 The files at the fence's ends become the floorplan
-(``flow/iwt_top/links.mk``).
+(``flow/iwt_top/links.mk``). The placement of run 30, the same netlist and
+floorplan on the routed bank's views, came out at -205.5 ps: placed slack
+varies by tens of picoseconds from one placement to the next.

@@ -1,0 +1,44 @@
+==============================
+Run 30: Top, Current Floorplan
+==============================
+
+The top was built in the main build folder from commit 760389d, with the
+register files at the order unit's fence ends and the views of run 28's
+routed bank, whose LEF obstructions reach 1 um further to the bank's edges
+than those of the placed bank (``make top-place top-timing top-grt``, four
+threads). The netlist is the same as runs 26 and 29.
+
+========================= ================ ================
+Figure                    Run 29           Run 30
+========================= ================ ================
+bank views                tree stage       routed
+standard cells placed     99,118           99,038
+standard-cell area (um2)  14,062.2         14,070.3
+repair start (ps)         -454.8           -579.9
+repair end (ps)           -150.6           -211.5
+placed WNS (ps)           -144.2           -205.5
+placed TNS (ps)           -12,230.7        -75,196.8
+placed hold (ps)          +19.1            +18.7
+========================= ================ ================
+
+With the same netlist and floorplan, the placement came out 61 ps worse
+than run 29's. Its global placement started from other views and LEF, and
+its setup repair stood at -311.4 ps from its 660th iteration to past its
+1,900th. The worst families:
+
+================================================== =========== ======
+Family (start to end)                              Worst (ps)  Ends
+================================================== =========== ======
+``ignore`` to ``ord_release_valid``                -205.5      4
+``candidate_any`` to ``candidate_queue``           -186.9      3
+``event_entry_copy`` to ``candidate_queue``        -184.3      9
+``u_links_low`` read data to ``succ_ready``        -159.9      50
+``updating`` to ``candidate_queue``                -142.3      10
+``cmt_ready`` port to ``u_commit.cmt_data``        -137.5      505
+================================================== =========== ======
+
+The spread between runs 29 and 30 is as large as the effect of most
+changes tried on the order unit, so a placed figure of one run is not
+enough to judge an RTL change by; the commit port's ``cmt_ready``, with
+600 loads on an input budget of 555 ps, and the link file's read data,
+now at the fence's east end, are the paths that moved most.

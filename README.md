@@ -68,8 +68,10 @@ run.
   fence, the unit's own nets crossed them and global routing of the
   placed top overflowed by 13,514 (run 26); with the files at the fence's
   ends it overflowed by 447 at the same placed slack, -144.2 ps (run 29),
-  and that is now the floorplan. A fence over the whole spine was worse on
-  both (run 27). `cfg_clk`'s gate is now hung on the built `clk` tree
+  and that is now the floorplan. The same netlist and floorplan placed
+  again on the routed bank's views came out at -205.5 ps (run 30), so
+  placed slack varies by tens of picoseconds between placements. A fence
+  over the whole spine was worse on slack and overflow (run 27). `cfg_clk`'s gate is now hung on the built `clk` tree
   where its registers come nearest `clk`'s median arrival (26.3 ps apart
   in run 26, where before it sat behind the whole `clk` latency), and the
   flow's hold repair leaves the `clk` and `cfg_clk` crossings to sign-off,
@@ -108,7 +110,7 @@ section Targets, and the figures from the runs named in the last column
 | Bank cells at synthesis | about 26,000 | 26,084 | sign-off size check, run 28, current RTL |
 | Top cells at synthesis | about 18,000 | 57,286 (missed; 52,302 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 26, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | -8.3 ps with scan | run 07, ideal clocks |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -144.2 ps with scan (missed; TNS -12,231 ps); -145.5 ps with the register files beside the channel (run 26) | run 29, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -144.2 ps with scan (missed; TNS -12,231 ps), and -205.5 ps (TNS -75,197 ps) for the same netlist and floorplan on the routed bank's views (run 30); -145.5 ps with the register files beside the channel (run 26) | run 29, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
 | Top global-route overflow | 0 | 447 (missed), global route of the placed top alone | run 29, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
 | Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
