@@ -19,6 +19,7 @@ repair end (ps)           -150.6           -211.5
 placed WNS (ps)           -144.2           -205.5
 placed TNS (ps)           -12,230.7        -75,196.8
 placed hold (ps)          +19.1            +18.7
+global-route overflow     447              372
 ========================= ================ ================
 
 With the same netlist and floorplan, the placement came out 61 ps worse
@@ -42,3 +43,26 @@ changes tried on the order unit, so a placed figure of one run is not
 enough to judge an RTL change by; the commit port's ``cmt_ready``, with
 600 loads on an input budget of 555 ps, and the link file's read data,
 now at the fence's east end, are the paths that moved most.
+
+Global routing of the placed top alone (``make top-congestion``) confirms
+run 29's finding for the files at the fence's ends: 372, most of it at
+the mouths of the channel between the banks (129 in one 10 um tile at the
+south mouth):
+
+.. code-block:: text
+
+   M3             1629868        950166           58.30%             0 /  3 / 63
+   M4             1243180        527386           42.42%             4 /  0 / 111
+   M6              770734        235321           30.53%             3 /  0 / 50
+   Total          6854814       2913173           42.50%            13 /  7 / 372
+
+Tree stage
+----------
+
+In the tree stage (two setup-repair passes) cfg_clk's gate went on
+``delaynet_8_clk``, which brought the cfg_clk registers' median arrival
+6.2 ps from the clk registers' median of 829.8 ps. Setup repair began at
+-368.1 ps over 1,162 endpoints, led by the enable of an ingress slot's
+clock gate (``u_ingress.g_slot[2].u_gate.u_icg/ENA``), whose gate sits
+high in the tree and so sees its clock early, and stood at -326.0 ps after
+232 iterations.

@@ -111,7 +111,7 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | about 18,000 | 57,286 (missed; 52,302 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 26, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | -8.3 ps with scan | run 07, ideal clocks |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -144.2 ps with scan (missed; TNS -12,231 ps), and -205.5 ps (TNS -75,197 ps) for the same netlist and floorplan on the routed bank's views (run 30); -145.5 ps with the register files beside the channel (run 26) | run 29, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
-| Top global-route overflow | 0 | 447 (missed), global route of the placed top alone | run 29, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
+| Top global-route overflow | 0 | 447 and 372 (missed), global route of the placed top alone | runs 29 and 30, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
 | Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
