@@ -64,5 +64,18 @@ In the tree stage (two setup-repair passes) cfg_clk's gate went on
 6.2 ps from the clk registers' median of 829.8 ps. Setup repair began at
 -368.1 ps over 1,162 endpoints, led by the enable of an ingress slot's
 clock gate (``u_ingress.g_slot[2].u_gate.u_icg/ENA``), whose gate sits
-high in the tree and so sees its clock early, and stood at -326.0 ps after
-232 iterations.
+high in the tree and so sees its clock early, and ended its two passes at
+-228.7 ps (1,113 endpoints), led by the release pick
+(``u_order/ord_release_valid[2]``):
+
+.. code-block:: text
+
+       0* | ... | -368.139 |   -66757.1 |  -196942.7 |   1162 | u_ingress.g_slot\[2\].u_gate.u_icg/ENA
+    final | ... | -228.742 |   -54744.5 |  -144948.1 |   1113 | u_order/ord_release_valid\[2\]$_SDFF_PN0_/D
+
+Hold repair, now without the clk and cfg_clk crossings, found 6,980
+endpoints, the worst -116.8 ps at a scan lockup latch
+(``scan_lockup_3_128/D``) and -180.6 ns in all, against run 25's
+-359.9 ps at a cfg_clk crossing. It was still running when these records
+were written, so this run has no tree-stage database yet and no global
+route.

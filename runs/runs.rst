@@ -59,4 +59,5 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 28  iwt_bank 64      route     -26.8   -397.5     +3.4  \-       0      5,736        ``28-bank-rebuilt.rst``
 29  iwt_top  64      placement -144.2  -12,231    +19.1 447      \-     14,062       ``29-top-files-at-fence-ends.rst``
 30  iwt_top  64      placement -205.5  -75,197    +18.7 372      \-     14,070       ``30-top-current-floorplan.rst``
+30  iwt_top  64      cts       -228.7  -54,745    -117  \-       \-     \-           ``30-top-current-floorplan.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
