@@ -76,6 +76,13 @@ high in the tree and so sees its clock early, and ended its two passes at
 Hold repair, now without the clk and cfg_clk crossings, found 6,980
 endpoints, the worst -116.8 ps at a scan lockup latch
 (``scan_lockup_3_128/D``) and -180.6 ns in all, against run 25's
--359.9 ps at a cfg_clk crossing. It was still running when these records
-were written, so this run has no tree-stage database yet and no global
-route.
+-359.9 ps at a cfg_clk crossing. After 5,720 iterations and 7,889 hold
+buffers (+0.7% area) it had brought the total to -4,982.5 ps but stood at
+-91.5 ps on that same latch input, and it was still running when these
+records were written, so this run has no tree-stage database yet and no
+global route:
+
+.. code-block:: text
+
+        0 |       0 |       0 |            0 |    +0.0% | -116.825 | -180635.109 | scan_lockup_3_128/D
+     5720 |       5 |    7889 |            0 |    +0.7% |  -91.453 |   -4982.533 | scan_lockup_3_128/D
