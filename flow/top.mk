@@ -120,14 +120,14 @@ include flow/iwt_top/hold.mk
 $(eval $(call content_stamp,top-cts,flow/iwt_top/clock.tcl flow/common/post_cts.tcl flow/common/scan_exceptions.tcl flow/common/setup.tcl flow/iwt_top/hold.mk \
     flow/iwt_top/post_cts.tcl flow/iwt_top/repair.tcl flow/iwt_top/divider_clock.tcl flow/iwt_top/bank_lockups.tcl))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(STAMPS)/top-cts.sha $(TOP_LIBS)
-	$(TOP_ORFS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_TREE_REPAIR_PASSES) \
+	$(TOP_ORFS) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_TREE_REPAIR_PASSES) \
 	    POST_CTS_TCL=$(CURDIR)/flow/iwt_top/post_cts.tcl do-cts
 
 include flow/iwt_top/route.mk
 $(eval $(call content_stamp,top-grt,flow/common/routing.tcl flow/common/incremental_route.tcl flow/iwt_top/route.mk flow/iwt_top/hold.mk flow/iwt_top/global_route.tcl \
     flow/iwt_top/repair.tcl))
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) GLOBAL_ROUTE_ARGS='$(TOP_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	    TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_TREE_REPAIR_PASSES) \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/iwt_top/global_route.tcl \
 	    INCREMENTAL_ROUTE_ROUNDS=$(TOP_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(TOP_SKIP_ANTENNA_REPAIR) \

@@ -74,4 +74,7 @@ proc attach_bank_lockups {} {
         utl::info FLW 993 "[$latch getName]/CLK moved from [expr {$old eq "NULL" ? "-" : [$old getName]}] to [$clock_net getName]"
     }
     utl::info FLW 994 "[llength $moved] lockup latches after bank scan outputs on their banks' clock nets"
+
+    # The repair stops on stale parasitics of the changed nets (EST-0104)
+    estimate_parasitics -placement
 }

@@ -2,8 +2,7 @@
 # detail.mk : top detailed routing rounds
 # ---------------------------------------------------------------------------
 
-# The top's global route still overflows (13,063 on the widened cross), so
-# the first pass takes the detailed router's initial route and one round of
-# repair, and the layout comes out with the violations that remain. The
-# bank's initial route alone took 20 minutes.
-TOP_DETAIL_ROUNDS := 1
+# The bank's route took about 25 minutes a round at first and ended clean
+# after six (run 28). The top stops after eight and keeps what remains for
+# the sign-off's drc and routing checks to report.
+TOP_DETAIL_ROUNDS := 8

@@ -16,3 +16,7 @@ TOP_REPAIR_PASSES := 20
 # ran 1,080 iterations in over two hours at twenty passes, and stood
 # between -156 and -174 ps from its 480th iteration on
 TOP_TREE_REPAIR_PASSES := 2
+
+# Hold repair stops once its buffers reach this share of the cells
+# (flow/iwt_top/repair.tcl)
+TOP_HOLD_BUFFER_PERCENT := 7

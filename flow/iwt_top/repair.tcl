@@ -31,9 +31,23 @@ proc ::repair_hold_within_clocks {} {
     lassign $pair from to
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+  # The repair stops once the hold buffers reach a share of the cells.
+  # Unbounded, run 31's tree stage had taken the total from -150.3 ns to
+  # -4.4 ns in 4,880 iterations and then gained about 10 ps a minute on
+  # endpoints that also miss setup, with rst_n's first register stuck at
+  # -37.5 ps. The resizer ends that bound with an error (RSZ-0060), which
+  # is reported here as a warning, and the buffers it put in stay.
+  set status [catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -verbose} message]
   foreach pair $crossings {
     lassign $pair from to
     unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+  if {$status} {
+    if {![string match *0060* $message]} {
+      error $message
+    }
+    utl::warn FLW 995 "hold repair stopped at $::env(TOP_HOLD_BUFFER_PERCENT)% of the cells in hold buffers"
   }
 }
