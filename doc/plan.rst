@@ -381,10 +381,12 @@ G + 1  update the granted queue moves its successor into its head and takes
 ====== ====== ===============================================================
 
 In the pick cycle each bank has a round-robin picker over the queues whose
-head lies in that bank and was ready at the previous edge. The queues picked
-at the previous edge are left out; each queue's candidate bit is registered
-with the pickers' one-hots, so that the exclusion starts from a register of
-the queue's own and not from the four candidates' valid bits. A queue in its update cycle offers its
+head lies in that bank and was ready at the previous edge. The picker forms
+the queue number by a tree over its requests and decodes the one-hot from
+the number. The queues picked at the previous edge are left out; each
+queue's candidate bit is registered with the pickers' one-hots, so that the
+exclusion starts from a register of the queue's own and not from the four
+candidates' valid bits. A queue in its update cycle offers its
 successor in place of its head, when the successor's ready bit is set. A
 head named by an event in this cycle is taken ahead of the picker's choice,
 with the event's node, so that the event compare reaches neither the
@@ -439,7 +441,10 @@ A queue whose head is not ready and whose grants in flight are zero sends one
 whose last ``flp_done`` has arrived, and no release is sent between a flip's
 broadcast and that point. The head's ready bit is taken from the previous
 edge, so a head whose event arrives in the cycle of the release is released
-too. The bank ignores a release for an entry that is not held.
+too. The bank ignores a release for an entry that is not held. The lowest
+such queue is picked one edge before its message, which leaves only if the
+queue still meets these conditions, so the flip window and the pick over
+the queues lie in different cycles.
 
 6.3 Commit unit
 ---------------

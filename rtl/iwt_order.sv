@@ -109,7 +109,11 @@ module iwt_order
   logic [NODE_W-1:0]             offer_node [QUEUES];
   logic [QUEUES-1:0]             event_offer [BANKS];
   logic [QUEUES-1:0]             pick_request [BANKS];
+  logic [BANKS-1:0]              ready_found;
+  logic [QUEUE_W-1:0]            ready_queue [BANKS];
   logic [QUEUES-1:0]             ready_onehot [BANKS];
+  logic [BANKS-1:0]              event_found;
+  logic [QUEUE_W-1:0]            event_queue [BANKS];
   logic [QUEUES-1:0]             pick_onehot [BANKS];
   logic [QUEUES-1:0]             rotate_mask [BANKS];
   logic [QUEUES-1:0]             rotate_next [BANKS];
@@ -146,8 +150,10 @@ module iwt_order
 
   // Release
   logic [QUEUES-1:0]             release_request;
-  logic [QUEUES-1:0]             release_onehot;
+  logic [QUEUES-1:0]             release_pick;
+  logic [QUEUES-1:0]             release_send;
   logic [NODE_W-1:0]             release_node;
+  logic [BANKS-1:0]              release_bank;
 
   // Bits above the lowest set bit, as a log-depth prefix OR
   function automatic logic [QUEUES-1:0] above_lowest(input logic [QUEUES-1:0] request);
@@ -161,6 +167,29 @@ module iwt_order
 
   function automatic logic [QUEUES-1:0] lowest_one(input logic [QUEUES-1:0] request);
     return request & ~above_lowest(request);
+  endfunction
+
+  // Index of the lowest set bit of a request twice the queues wide, with
+  // its found bit on top. A tree of pairs forms the index directly, so the
+  // queue number does not wait for a one-hot and its encoder.
+  localparam int ROUND_W = QUEUE_W + 1;
+
+  function automatic logic [ROUND_W:0] lowest_index(input logic [2*QUEUES-1:0] request);
+    logic [2*QUEUES-1:0]              found;
+    logic [2*QUEUES-1:0][ROUND_W-1:0] index;
+    found = request;
+    index = '0;
+    for (int level = 0; level < ROUND_W; level++) begin
+      for (int node = 0; node < (2 * QUEUES) >> (level + 1); node++) begin
+        index[node] = found[2*node] ? index[2*node] : index[2*node+1] | ROUND_W'(1 << level);
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic [QUEUES-1:0] queues_above(input logic [QUEUE_W-1:0] queue);
+    return ({QUEUES{1'b1}} << queue) << 1;
   endfunction
 
   typedef struct packed {
@@ -236,7 +265,7 @@ module iwt_order
   // event register drives the compares of all queues across the unit. A
   // copy's valid bits are loaded with the events that the next cycle keeps,
   // and equal event_valid. The copies are kept apart in synthesis.
-  localparam int EVENT_GROUP  = 16;
+  localparam int EVENT_GROUP  = 8;
   localparam int EVENT_COPIES = QUEUES / EVENT_GROUP;
 
   logic [BANKS-1:0]              event_valid_copy [EVENT_COPIES];
@@ -401,40 +430,40 @@ module iwt_order
     end
   end
 
+  // The queues above the last choice come first, then all queues in order.
+  // The queue number comes from the index tree and the one-hot is decoded
+  // from it, so neither waits for the other.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [QUEUES-1:0] masked;
-      logic [QUEUES-1:0] masked_above;
-      logic [QUEUES-1:0] request_above;
+      logic [ROUND_W:0] lowest;
       for (int queue = 0; queue < QUEUES; queue++) begin
         pick_request[bank][queue] = offer_valid[queue]
                                  && offer_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank);
       end
-      masked        = pick_request[bank] & rotate_mask[bank];
-      masked_above  = above_lowest(masked);
-      request_above = above_lowest(pick_request[bank]);
-      if (|masked) begin
-        ready_onehot[bank] = masked & ~masked_above;
-        rotate_next[bank]  = masked_above;
+      lowest             = lowest_index({pick_request[bank], pick_request[bank] & rotate_mask[bank]});
+      ready_found[bank]  = lowest[ROUND_W];
+      ready_queue[bank]  = lowest[QUEUE_W-1:0];
+      ready_onehot[bank] = ready_found[bank] ? QUEUES'(1) << ready_queue[bank] : '0;
+      rotate_next[bank]  = queues_above(ready_queue[bank]);
+
+      event_found[bank] = |event_offer[bank];
+      event_queue[bank] = '0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        event_queue[bank] = event_queue[bank] | (QUEUE_W'(queue) & {QUEUE_W{event_offer[bank][queue]}});
       end
-      else begin
-        ready_onehot[bank] = pick_request[bank] & ~request_above;
-        rotate_next[bank]  = request_above;
-      end
-      if (|event_offer[bank]) begin
+
+      if (event_found[bank]) begin
         pick_onehot[bank] = event_offer[bank];
+        pick_queue[bank]  = event_queue[bank];
         pick_node[bank]   = {BANK_W'(bank), ready_entry_r[bank]};
       end
       else begin
         pick_onehot[bank] = ready_onehot[bank];
+        pick_queue[bank]  = ready_queue[bank];
         pick_node[bank]   = '0;
         for (int queue = 0; queue < QUEUES; queue++) begin
           pick_node[bank] = pick_node[bank] | (offer_node[queue] & {NODE_W{ready_onehot[bank][queue]}});
         end
-      end
-      pick_queue[bank] = '0;
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        pick_queue[bank] = pick_queue[bank] | (QUEUE_W'(queue) & {QUEUE_W{pick_onehot[bank][queue]}});
       end
     end
   end
@@ -448,8 +477,8 @@ module iwt_order
     end
     else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        candidate_valid[bank] <= |pick_request[bank] || |event_offer[bank];
-        if (|pick_request[bank] && !(|event_offer[bank])) begin
+        candidate_valid[bank] <= ready_found[bank] || event_found[bank];
+        if (ready_found[bank] && !event_found[bank]) begin
           rotate_mask[bank] <= rotate_next[bank];
         end
       end
@@ -786,7 +815,7 @@ module iwt_order
   // A head that is not ready, with every earlier write of its queue gone
   // from the commit port, is released once. The flags are cleared while a
   // flip is between its broadcast and the last flp_done, so every such head
-  // is released again after it.
+  // is released again after it, and no release leaves in that window.
   //
   // A queue that was a candidate at the last edge is left out: if it was
   // granted it still shows the granted head, and otherwise its head is
@@ -800,17 +829,35 @@ module iwt_order
                             && !head_ready[queue]
                             && !in_flight[queue]
                             && !release_sent[queue]
-                            && !offered[queue]
-                            && !flip_window;
+                            && !offered[queue];
     end
   end
 
-  assign release_onehot = lowest_one(release_request);
+  // The lowest request is picked one edge before its message and sent if
+  // its queue still requests then. A request that stands in two
+  // consecutive cycles names the same head, because a valid head moves only
+  // at an update, which the candidate bit keeps out of the cycle before.
+  // The picked queue is left out of the next pick.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      release_pick <= '0;
+    end
+    else begin
+      release_pick <= lowest_one(release_request & ~release_pick);
+    end
+  end
+
+  assign release_send = release_pick & release_request;
 
   always_comb begin
     release_node = '0;
+    release_bank = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
-      release_node = release_node | (head_node[queue] & {NODE_W{release_onehot[queue]}});
+      release_node = release_node | (head_node[queue] & {NODE_W{release_send[queue]}});
+      for (int bank = 0; bank < BANKS; bank++) begin
+        release_bank[bank] = release_bank[bank]
+                          | (release_send[queue] && head_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank));
+      end
     end
   end
 
@@ -820,7 +867,7 @@ module iwt_order
     end
     else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        if (release_onehot[queue]) begin
+        if (release_send[queue]) begin
           release_sent[queue] <= 1'b1;
         end
         else if (updating[queue]) begin
@@ -831,13 +878,11 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || flip_window) begin
       ord_release_valid <= '0;
     end
     else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        ord_release_valid[bank] <= |release_onehot && release_node[NODE_W-1 -: BANK_W] == BANK_W'(bank);
-      end
+      ord_release_valid <= release_bank;
     end
   end
 
@@ -889,6 +934,14 @@ module iwt_order
       for (int queue = 0; queue < QUEUES; queue++) begin
         assert (updating[queue] == (offered[queue] && granted_bank[head_node[queue][NODE_W-1 -: BANK_W]]));
       end
+    end
+  end
+
+  // A picked release's queue has not yet sent its release, so no head is
+  // released twice between flips
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(|(release_pick & release_sent)));
     end
   end
 
