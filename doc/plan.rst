@@ -141,7 +141,7 @@ Edge  Level Register loaded
 10    bank  SRAM read
 11    bank  ``ret_`` registers
 12    top   return registered in the commit unit
-13    top   commit port registers, ``cmt_valid`` high in the following cycle
+13    top   ``cmt_valid``, high in the following cycle; the port shows the oldest slot
 ===== ===== ===================================================================================
 
 The latency from the cycle in which ``d2h_valid`` is high to the cycle in which
@@ -395,8 +395,8 @@ granted, taken in turn from the bank after the last grant, when:
 
 - its bank received no allocation at the previous edge (section 4.2);
 - the commit buffer has a free credit; there are eight credits, one for each
-  of the seven buffer entries and the commit port register, and a credit
-  returns when a line leaves the commit port;
+  of the eight buffer slots, and a credit returns when a line leaves the
+  commit port;
 - no bias flip is between its broadcast and the last bank's ``flp_done``.
 
 The grant also starts the read of the link row of the node that becomes the
@@ -451,12 +451,14 @@ the queues lie in different cycles.
 
 The four banks' returns are merged by OR in the spine, since at most one bank
 returns a line in a cycle and an idle bank drives zeros. The commit unit
-writes every return into the next of its seven buffer slots, compares its
+writes every return into the next of its eight buffer slots, compares its
 node number with the node granted four edges earlier, and frees the entry in
-the ingress free vector. The commit port registers load from the oldest slot,
-under ``cmt_ready`` directly, so lines leave in grant order and the port
-keeps valid/ready rules. A mismatch of node numbers is counted as an error,
-and the line still commits.
+the ingress free vector. The commit port shows the oldest slot through a
+select by a registered read pointer, from the edge after the one that wrote
+the slot, so lines leave in grant order and the port keeps valid/ready
+rules. ``cmt_ready`` reaches only the read pointer, the count and
+``cmt_valid`` in its own cycle. A mismatch of node numbers is counted as an
+error, and the line still commits.
 
 6.4 Snoop arbiter
 -----------------

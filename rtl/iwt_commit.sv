@@ -38,7 +38,7 @@ module iwt_commit
   output logic                          err_return
 );
 
-  localparam int BUFFER_ENTRIES = COMMIT_ENTRIES - 1;
+  localparam int BUFFER_ENTRIES = COMMIT_ENTRIES;
   localparam int COUNT_W        = $clog2(BUFFER_ENTRIES + 1);
   localparam int EXPECT_EDGES   = 4;
   localparam int LINE_W         = ADDR_W + BE_W + DATA_W + QUEUE_W + TAG_W;
@@ -68,9 +68,6 @@ module iwt_commit
   logic                     buffer_empty;
 
   logic                     leaving;
-  logic                     port_free;
-  logic                     port_load;
-  line_t                    port_line;
   line_t                    head_line;
 
   // ==========================================================================
@@ -101,8 +98,8 @@ module iwt_commit
     line_node <= merged_node;
   end
 
-  // Every return is registered in the next buffer slot, and the port takes
-  // the oldest slot. Eight grant credits cover the seven slots and the port.
+  // Every return is registered in the next buffer slot, and the port shows
+  // the oldest slot. Eight grant credits cover the eight slots.
   for (genvar slot = 0; slot < BUFFER_ENTRIES; slot++) begin : g_slot
     logic  slot_clk;
     line_t slot_data;
@@ -131,10 +128,10 @@ module iwt_commit
       if (merged_valid) begin
         write_slot <= {write_slot[BUFFER_ENTRIES-2:0], write_slot[BUFFER_ENTRIES-1]};
       end
-      if (port_load) begin
+      if (leaving) begin
         read_slot <= {read_slot[BUFFER_ENTRIES-2:0], read_slot[BUFFER_ENTRIES-1]};
       end
-      buffer_count <= buffer_count + COUNT_W'(merged_valid) - COUNT_W'(port_load);
+      buffer_count <= buffer_count + COUNT_W'(merged_valid) - COUNT_W'(leaving);
     end
   end
 
@@ -150,7 +147,7 @@ module iwt_commit
   // Grant credits keep a free slot for every return
   always_ff @(posedge clk) begin
     if (check_enable) begin
-      assert (!(merged_valid && !port_load && buffer_count == COUNT_W'(BUFFER_ENTRIES)));
+      assert (!(merged_valid && !leaving && buffer_count == COUNT_W'(BUFFER_ENTRIES)));
     end
   end
 `endif
@@ -189,13 +186,12 @@ module iwt_commit
   // Commit port
   // ==========================================================================
 
-  // cmt_ready is used before a register here, because a valid/ready port
-  // must move on in the cycle after a transfer. It drives only the load
-  // enable and the buffer pointer.
+  // The port shows the oldest slot through a select by the registered read
+  // pointer, so cmt_ready reaches only the pointer, the count and the valid
+  // bit in its own cycle. A line is shown from the edge after the one that
+  // wrote its slot, as a port register loaded from the slot would show it.
   assign leaving      = cmt_valid && cmt_ready;
-  assign port_free    = !cmt_valid || leaving;
   assign buffer_empty = buffer_count == '0;
-  assign port_load    = port_free && !buffer_empty;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -203,7 +199,7 @@ module iwt_commit
       pop_valid <= 1'b0;
     end
     else begin
-      cmt_valid <= port_load || (cmt_valid && !leaving);
+      cmt_valid <= !buffer_empty && !(leaving && buffer_count == COUNT_W'(1));
       pop_valid <= leaving;
     end
   end
@@ -215,19 +211,10 @@ module iwt_commit
     end
   end
 
-  // The port register takes a load enable, not a clock gate, because
-  // cmt_ready reaches the load in its own cycle and a gate's enable is due
-  // earlier by the insertion delay of the tree below the gate
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_line <= head_line;
-    end
-  end
-
-  assign cmt_addr  = port_line.addr;
-  assign cmt_be    = port_line.be;
-  assign cmt_data  = port_line.data;
-  assign cmt_queue = port_line.queue_id;
-  assign cmt_tag   = port_line.tag;
+  assign cmt_addr  = head_line.addr;
+  assign cmt_be    = head_line.be;
+  assign cmt_data  = head_line.data;
+  assign cmt_queue = head_line.queue_id;
+  assign cmt_tag   = head_line.tag;
 
 endmodule
