@@ -372,8 +372,9 @@ grant outputs, the read registers and the registers of the update.
 ====== ====== ===============================================================
 Cycle  Stage  Action
 ====== ====== ===============================================================
-G - 1  pick   each bank's picker loads one candidate, the queue and its node
-G      grant  one candidate is granted, the grant outputs are loaded, and the
+G - 1  pick   each bank's picker loads one candidate queue
+G      grant  each candidate's head and successor are read by its one-hot,
+              one candidate is granted, the grant outputs are loaded, and the
               granted queue's update bit, every queue's candidate bit and the
               read of the new head's link row are registered
 G + 1  update the granted queue moves its successor into its head and takes
@@ -389,9 +390,11 @@ exclusion starts from a register of the queue's own and not from the four
 candidates' valid bits. A queue in its update cycle offers its
 successor in place of its head, when the successor's ready bit is set. A
 head named by an event in this cycle is taken ahead of the picker's choice,
-with the event's node, so that the event compare reaches neither the
-pickers nor their node selects. In the grant cycle one candidate is
-granted, taken in turn from the bank after the last grant, when:
+so that the event compare does not reach the pickers. The candidate's node
+is not registered with it but read in the grant cycle from the queue's head
+register, which by then holds the node picked. In the grant cycle one
+candidate is granted, taken in turn from the bank after the last grant,
+when:
 
 - its bank received no allocation at the previous edge (section 4.2);
 - the commit buffer has a free credit; there are eight credits, one for each

@@ -96,6 +96,8 @@ module iwt_order
   logic [NODE_W-1:0]             link_node_high;
   logic [NODE_W-1:0]             link_node;
   logic                          link_is_tail;
+  logic                          link_ready_low;
+  logic                          link_ready_high;
   logic                          link_ready;
   logic                          issue_from_link;
   logic                          issue_from_succ;
@@ -118,14 +120,13 @@ module iwt_order
   logic [QUEUES-1:0]             rotate_mask [BANKS];
   logic [QUEUES-1:0]             rotate_next [BANKS];
   logic [QUEUE_W-1:0]            pick_queue [BANKS];
-  logic [NODE_W-1:0]             pick_node [BANKS];
   logic [QUEUES-1:0]             candidate_any;
   logic [BANKS-1:0]              candidate_valid;
   logic [QUEUES-1:0]             candidate_onehot [BANKS];
   logic [QUEUE_W-1:0]            candidate_queue [BANKS];
-  logic [NODE_W-1:0]             candidate_node [BANKS];
 
-  // Candidate queues' successors, read in the grant cycle
+  // Candidate queues' heads and successors, read in the grant cycle
+  logic [NODE_W-1:0]             candidate_head [BANKS];
   logic [BANKS-1:0]              candidate_succ_valid;
   logic [BANKS-1:0]              candidate_succ_last;
   logic [NODE_W-1:0]             candidate_succ [BANKS];
@@ -264,7 +265,9 @@ module iwt_order
   // registers, one copy for each group of EVENT_GROUP queues, so that no
   // event register drives the compares of all queues across the unit. A
   // copy's valid bits are loaded with the events that the next cycle keeps,
-  // and equal event_valid. The copies are kept apart in synthesis.
+  // and equal event_valid. Each copy is a register of its own generate
+  // block, since registers of one array become one memory in synthesis and
+  // equal copies are then merged.
   localparam int EVENT_GROUP  = 8;
   localparam int EVENT_COPIES = QUEUES / EVENT_GROUP;
 
@@ -272,18 +275,24 @@ module iwt_order
   logic [BANKS-1:0][ENTRY_W-1:0] event_entry_copy [EVENT_COPIES];
 
   for (genvar copy = 0; copy < EVENT_COPIES; copy++) begin : g_event_copy
+    logic [BANKS-1:0]              valid;
+    logic [BANKS-1:0][ENTRY_W-1:0] entry;
+
     (* keep *) always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        event_valid_copy[copy] <= '0;
+        valid <= '0;
       end
       else begin
-        event_valid_copy[copy] <= ready_valid & ~ignore_next;
+        valid <= ready_valid & ~ignore_next;
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      event_entry_copy[copy] <= ready_entry;
+      entry <= ready_entry;
     end
+
+    assign event_valid_copy[copy] = valid;
+    assign event_entry_copy[copy] = entry;
   end
 
   // Event of this cycle for a node
@@ -363,10 +372,16 @@ module iwt_order
   // successor register, because every read starts at a grant for the node
   // that becomes the head at the next edge.
   assign link_node    = read_half_b ? link_node_high : link_node_low;
-  assign link_is_tail = link_node == read_tail_b;
+  assign link_is_tail = read_half_b ? link_node_high == read_tail_b : link_node_low == read_tail_b;
 
-  assign link_ready = node_ready[link_node[NODE_W-1 -: BANK_W]][link_node[ENTRY_W-1:0]]
-                   || event_hit(event_valid, ready_entry_r, link_node);
+  // Each file's row looks up its ready bit on its own and the half read
+  // picks the result, so that the row of the file at the far end of the
+  // unit does not cross it before the lookup.
+  assign link_ready_low  = node_ready[link_node_low[NODE_W-1 -: BANK_W]][link_node_low[ENTRY_W-1:0]]
+                        || event_hit(event_valid, ready_entry_r, link_node_low);
+  assign link_ready_high = node_ready[link_node_high[NODE_W-1 -: BANK_W]][link_node_high[ENTRY_W-1:0]]
+                        || event_hit(event_valid, ready_entry_r, link_node_high);
+  assign link_ready      = read_half_b ? link_ready_high : link_ready_low;
 
   // Queues named by this cycle's enqueue
   always_comb begin
@@ -421,9 +436,8 @@ module iwt_order
   end
 
   // A head named by an event of this cycle is taken ahead of the picker's
-  // choice, with the event's own node, so that the event compare reaches
-  // neither the pickers nor their node muxes. The rotation moves only with
-  // the picker's own choice.
+  // choice, so that the event compare does not reach the pickers. The
+  // rotation moves only with the picker's own choice.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       event_offer[bank] = event_match[bank] & ~candidate_any & ~updating;
@@ -455,15 +469,10 @@ module iwt_order
       if (event_found[bank]) begin
         pick_onehot[bank] = event_offer[bank];
         pick_queue[bank]  = event_queue[bank];
-        pick_node[bank]   = {BANK_W'(bank), ready_entry_r[bank]};
       end
       else begin
         pick_onehot[bank] = ready_onehot[bank];
         pick_queue[bank]  = ready_queue[bank];
-        pick_node[bank]   = '0;
-        for (int queue = 0; queue < QUEUES; queue++) begin
-          pick_node[bank] = pick_node[bank] | (offer_node[queue] & {NODE_W{ready_onehot[bank][queue]}});
-        end
       end
     end
   end
@@ -489,7 +498,6 @@ module iwt_order
     for (int bank = 0; bank < BANKS; bank++) begin
       candidate_onehot[bank] <= pick_onehot[bank];
       candidate_queue[bank]  <= pick_queue[bank];
-      candidate_node[bank]   <= pick_node[bank];
     end
   end
 
@@ -526,11 +534,17 @@ module iwt_order
 
   assign grant_fire = |grant_bank;
 
-  // Each candidate's successor is read from the queue registers by the
-  // candidate's own one-hot, apart from the grant decision, so that the
-  // grant only selects among four.
+  // Each candidate's head and successor are read from the queue registers
+  // by the candidate's own one-hot, apart from the grant decision, so that
+  // the grant only selects among four. The head is the node picked, since a
+  // queue offers its head unless it is in its update cycle, whose successor
+  // is the head at the pick edge.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      candidate_head[bank] = '0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        candidate_head[bank] = candidate_head[bank] | (head_node[queue] & {NODE_W{candidate_onehot[bank][queue]}});
+      end
       candidate_succ_valid[bank] = |(candidate_onehot[bank] & succ_valid);
       candidate_succ_last[bank]  = |(candidate_onehot[bank] & succ_last);
       candidate_succ[bank]       = '0;
@@ -552,7 +566,7 @@ module iwt_order
     grant_arrive     = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
       grant_queue      = grant_queue | (candidate_queue[bank] & {QUEUE_W{grant_bank[bank]}});
-      grant_head       = grant_head | (candidate_node[bank] & {NODE_W{grant_bank[bank]}});
+      grant_head       = grant_head | (candidate_head[bank] & {NODE_W{grant_bank[bank]}});
       grant_succ_valid = grant_succ_valid | (candidate_succ_valid[bank] && grant_bank[bank]);
       grant_succ_last  = grant_succ_last | (candidate_succ_last[bank] && grant_bank[bank]);
       grant_succ       = grant_succ | (candidate_succ[bank] & {NODE_W{grant_bank[bank]}});
@@ -912,6 +926,24 @@ module iwt_order
       assert (!(issue_from_succ && issue_from_link));
       for (int bank = 0; bank < BANKS; bank++) begin
         assert ($onehot0(event_match[bank]));
+      end
+    end
+  end
+
+  // A valid candidate's head, read in the grant cycle, is the node that its
+  // picker chose at the last edge
+  logic [NODE_W-1:0] picked_node [BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      picked_node[bank] <= event_found[bank] ? {BANK_W'(bank), ready_entry_r[bank]} : offer_node[ready_queue[bank]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (!candidate_valid[bank] || candidate_head[bank] == picked_node[bank]);
       end
     end
   end
