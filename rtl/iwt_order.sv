@@ -445,8 +445,8 @@ module iwt_order
   end
 
   // The queues above the last choice come first, then all queues in order.
-  // The queue number comes from the index tree and the one-hot is decoded
-  // from it, so neither waits for the other.
+  // The queue number comes from the index tree, and the one-hot is decoded
+  // from the number.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [ROUND_W:0] lowest;
@@ -536,9 +536,9 @@ module iwt_order
 
   // Each candidate's head and successor are read from the queue registers
   // by the candidate's own one-hot, apart from the grant decision, so that
-  // the grant only selects among four. The head is the node picked, since a
-  // queue offers its head unless it is in its update cycle, whose successor
-  // is the head at the pick edge.
+  // the grant only selects among four. The head read here is the node
+  // picked, because a queue in its update cycle offers the successor that
+  // becomes its head at the pick edge, and any other queue its head.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       candidate_head[bank] = '0;
@@ -850,8 +850,8 @@ module iwt_order
   // The lowest request is picked one edge before its message and sent if
   // its queue still requests then. A request that stands in two
   // consecutive cycles names the same head, because a valid head moves only
-  // at an update, which the candidate bit keeps out of the cycle before.
-  // The picked queue is left out of the next pick.
+  // at an update and a queue in its update cycle does not request. The
+  // picked queue is left out of the next pick.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       release_pick <= '0;
