@@ -62,4 +62,5 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 30  iwt_top  64      cts       -228.7  -54,745    -117  \-       \-     \-           ``30-top-current-floorplan.rst``
 O1  iwt_top  64      placement -170.9  -526       +20.0 \-       \-     13,861       ``O1-top-release-port.rst``
 O2  iwt_top  64      placement -17.4   -54        +18.9 \-       \-     13,884       ``O2-top-grant-head.rst``
+O3  iwt_top  64      placement -13.3   -30        +19.4 \-       \-     13,892       ``O3-top-tree-stage-views.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
