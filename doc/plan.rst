@@ -141,7 +141,7 @@ Edge  Level Register loaded
 10    bank  SRAM read
 11    bank  ``ret_`` registers
 12    top   return registered in the commit unit
-13    top   commit port registers, ``cmt_valid`` high in the following cycle
+13    top   ``cmt_valid``, high in the following cycle; the port shows the oldest slot
 ===== ===== ===================================================================================
 
 The latency from the cycle in which ``d2h_valid`` is high to the cycle in which
@@ -372,8 +372,9 @@ grant outputs, the read registers and the registers of the update.
 ====== ====== ===============================================================
 Cycle  Stage  Action
 ====== ====== ===============================================================
-G - 1  pick   each bank's picker loads one candidate, the queue and its node
-G      grant  one candidate is granted, the grant outputs are loaded, and the
+G - 1  pick   each bank's picker loads one candidate queue
+G      grant  each candidate's head and successor are read by its one-hot,
+              one candidate is granted, the grant outputs are loaded, and the
               granted queue's update bit, every queue's candidate bit and the
               read of the new head's link row are registered
 G + 1  update the granted queue moves its successor into its head and takes
@@ -381,20 +382,24 @@ G + 1  update the granted queue moves its successor into its head and takes
 ====== ====== ===============================================================
 
 In the pick cycle each bank has a round-robin picker over the queues whose
-head lies in that bank and was ready at the previous edge. The queues picked
-at the previous edge are left out; each queue's candidate bit is registered
-with the pickers' one-hots, so that the exclusion starts from a register of
-the queue's own and not from the four candidates' valid bits. A queue in its update cycle offers its
+head lies in that bank and was ready at the previous edge. The picker forms
+the queue number by a tree over its requests and decodes the one-hot from
+the number. The queues picked at the previous edge are left out; each
+queue's candidate bit is registered with the pickers' one-hots, so that the
+exclusion starts from a register of the queue's own and not from the four
+candidates' valid bits. A queue in its update cycle offers its
 successor in place of its head, when the successor's ready bit is set. A
 head named by an event in this cycle is taken ahead of the picker's choice,
-with the event's node, so that the event compare reaches neither the
-pickers nor their node selects. In the grant cycle one candidate is
-granted, taken in turn from the bank after the last grant, when:
+so that the event compare does not reach the pickers. The candidate's node
+is not registered with it but read in the grant cycle from the queue's head
+register, which by then holds the node picked. In the grant cycle one
+candidate is granted, taken in turn from the bank after the last grant,
+when:
 
 - its bank received no allocation at the previous edge (section 4.2);
 - the commit buffer has a free credit; there are eight credits, one for each
-  of the seven buffer entries and the commit port register, and a credit
-  returns when a line leaves the commit port;
+  of the eight buffer slots, and a credit returns when a line leaves the
+  commit port;
 - no bias flip is between its broadcast and the last bank's ``flp_done``.
 
 The grant also starts the read of the link row of the node that becomes the
@@ -439,19 +444,24 @@ A queue whose head is not ready and whose grants in flight are zero sends one
 whose last ``flp_done`` has arrived, and no release is sent between a flip's
 broadcast and that point. The head's ready bit is taken from the previous
 edge, so a head whose event arrives in the cycle of the release is released
-too. The bank ignores a release for an entry that is not held.
+too. The bank ignores a release for an entry that is not held. The lowest
+such queue is picked one edge before its message, which leaves only if the
+queue still meets these conditions, so the flip window and the pick over
+the queues lie in different cycles.
 
 6.3 Commit unit
 ---------------
 
 The four banks' returns are merged by OR in the spine, since at most one bank
 returns a line in a cycle and an idle bank drives zeros. The commit unit
-writes every return into the next of its seven buffer slots, compares its
+writes every return into the next of its eight buffer slots, compares its
 node number with the node granted four edges earlier, and frees the entry in
-the ingress free vector. The commit port registers load from the oldest slot,
-under ``cmt_ready`` directly, so lines leave in grant order and the port
-keeps valid/ready rules. A mismatch of node numbers is counted as an error,
-and the line still commits.
+the ingress free vector. The commit port shows the oldest slot through a
+select by a registered read pointer, from the edge after the one that wrote
+the slot, so lines leave in grant order and the port keeps valid/ready
+rules. ``cmt_ready`` reaches only the read pointer, the count and
+``cmt_valid`` in its own cycle. A mismatch of node numbers is counted as an
+error, and the line still commits.
 
 6.4 Snoop arbiter
 -----------------
@@ -737,7 +747,8 @@ enables of the commit and ingress port registers the top synthesized to
 53,787, and registered pick requests or event matches in the order unit,
 about 2,200 cells each, did not fit. With each queue's candidate bit
 registered as well the top synthesizes to 52,243 (sign-off's size check,
-run 25). Placed with scan,
+run 25), and with the commit port's select in place of its port register
+to 50,289 (run O2). Placed with scan,
 the top holds about 94,000 cells and 13,500 um2, and on a cross of a 75 um
 spine and a 14 um channel (60.5% full) global routing overflowed by 361,184
 over the whole cross. The spine and the channel were therefore widened to

@@ -96,6 +96,8 @@ module iwt_order
   logic [NODE_W-1:0]             link_node_high;
   logic [NODE_W-1:0]             link_node;
   logic                          link_is_tail;
+  logic                          link_ready_low;
+  logic                          link_ready_high;
   logic                          link_ready;
   logic                          issue_from_link;
   logic                          issue_from_succ;
@@ -109,19 +111,22 @@ module iwt_order
   logic [NODE_W-1:0]             offer_node [QUEUES];
   logic [QUEUES-1:0]             event_offer [BANKS];
   logic [QUEUES-1:0]             pick_request [BANKS];
+  logic [BANKS-1:0]              ready_found;
+  logic [QUEUE_W-1:0]            ready_queue [BANKS];
   logic [QUEUES-1:0]             ready_onehot [BANKS];
+  logic [BANKS-1:0]              event_found;
+  logic [QUEUE_W-1:0]            event_queue [BANKS];
   logic [QUEUES-1:0]             pick_onehot [BANKS];
   logic [QUEUES-1:0]             rotate_mask [BANKS];
   logic [QUEUES-1:0]             rotate_next [BANKS];
   logic [QUEUE_W-1:0]            pick_queue [BANKS];
-  logic [NODE_W-1:0]             pick_node [BANKS];
   logic [QUEUES-1:0]             candidate_any;
   logic [BANKS-1:0]              candidate_valid;
   logic [QUEUES-1:0]             candidate_onehot [BANKS];
   logic [QUEUE_W-1:0]            candidate_queue [BANKS];
-  logic [NODE_W-1:0]             candidate_node [BANKS];
 
-  // Candidate queues' successors, read in the grant cycle
+  // Candidate queues' heads and successors, read in the grant cycle
+  logic [NODE_W-1:0]             candidate_head [BANKS];
   logic [BANKS-1:0]              candidate_succ_valid;
   logic [BANKS-1:0]              candidate_succ_last;
   logic [NODE_W-1:0]             candidate_succ [BANKS];
@@ -146,8 +151,10 @@ module iwt_order
 
   // Release
   logic [QUEUES-1:0]             release_request;
-  logic [QUEUES-1:0]             release_onehot;
+  logic [QUEUES-1:0]             release_pick;
+  logic [QUEUES-1:0]             release_send;
   logic [NODE_W-1:0]             release_node;
+  logic [BANKS-1:0]              release_bank;
 
   // Bits above the lowest set bit, as a log-depth prefix OR
   function automatic logic [QUEUES-1:0] above_lowest(input logic [QUEUES-1:0] request);
@@ -161,6 +168,29 @@ module iwt_order
 
   function automatic logic [QUEUES-1:0] lowest_one(input logic [QUEUES-1:0] request);
     return request & ~above_lowest(request);
+  endfunction
+
+  // Index of the lowest set bit of a request twice the queues wide, with
+  // its found bit on top. A tree of pairs forms the index directly, so the
+  // queue number does not wait for a one-hot and its encoder.
+  localparam int ROUND_W = QUEUE_W + 1;
+
+  function automatic logic [ROUND_W:0] lowest_index(input logic [2*QUEUES-1:0] request);
+    logic [2*QUEUES-1:0]              found;
+    logic [2*QUEUES-1:0][ROUND_W-1:0] index;
+    found = request;
+    index = '0;
+    for (int level = 0; level < ROUND_W; level++) begin
+      for (int node = 0; node < (2 * QUEUES) >> (level + 1); node++) begin
+        index[node] = found[2*node] ? index[2*node] : index[2*node+1] | ROUND_W'(1 << level);
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic [QUEUES-1:0] queues_above(input logic [QUEUE_W-1:0] queue);
+    return ({QUEUES{1'b1}} << queue) << 1;
   endfunction
 
   typedef struct packed {
@@ -235,26 +265,34 @@ module iwt_order
   // registers, one copy for each group of EVENT_GROUP queues, so that no
   // event register drives the compares of all queues across the unit. A
   // copy's valid bits are loaded with the events that the next cycle keeps,
-  // and equal event_valid. The copies are kept apart in synthesis.
-  localparam int EVENT_GROUP  = 16;
+  // and equal event_valid. Each copy is a register of its own generate
+  // block, since registers of one array become one memory in synthesis and
+  // equal copies are then merged.
+  localparam int EVENT_GROUP  = 8;
   localparam int EVENT_COPIES = QUEUES / EVENT_GROUP;
 
   logic [BANKS-1:0]              event_valid_copy [EVENT_COPIES];
   logic [BANKS-1:0][ENTRY_W-1:0] event_entry_copy [EVENT_COPIES];
 
   for (genvar copy = 0; copy < EVENT_COPIES; copy++) begin : g_event_copy
+    logic [BANKS-1:0]              valid;
+    logic [BANKS-1:0][ENTRY_W-1:0] entry;
+
     (* keep *) always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        event_valid_copy[copy] <= '0;
+        valid <= '0;
       end
       else begin
-        event_valid_copy[copy] <= ready_valid & ~ignore_next;
+        valid <= ready_valid & ~ignore_next;
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      event_entry_copy[copy] <= ready_entry;
+      entry <= ready_entry;
     end
+
+    assign event_valid_copy[copy] = valid;
+    assign event_entry_copy[copy] = entry;
   end
 
   // Event of this cycle for a node
@@ -334,10 +372,16 @@ module iwt_order
   // successor register, because every read starts at a grant for the node
   // that becomes the head at the next edge.
   assign link_node    = read_half_b ? link_node_high : link_node_low;
-  assign link_is_tail = link_node == read_tail_b;
+  assign link_is_tail = read_half_b ? link_node_high == read_tail_b : link_node_low == read_tail_b;
 
-  assign link_ready = node_ready[link_node[NODE_W-1 -: BANK_W]][link_node[ENTRY_W-1:0]]
-                   || event_hit(event_valid, ready_entry_r, link_node);
+  // Each file's row looks up its ready bit on its own and the half read
+  // picks the result, so that the row of the file at the far end of the
+  // unit does not cross it before the lookup.
+  assign link_ready_low  = node_ready[link_node_low[NODE_W-1 -: BANK_W]][link_node_low[ENTRY_W-1:0]]
+                        || event_hit(event_valid, ready_entry_r, link_node_low);
+  assign link_ready_high = node_ready[link_node_high[NODE_W-1 -: BANK_W]][link_node_high[ENTRY_W-1:0]]
+                        || event_hit(event_valid, ready_entry_r, link_node_high);
+  assign link_ready      = read_half_b ? link_ready_high : link_ready_low;
 
   // Queues named by this cycle's enqueue
   always_comb begin
@@ -392,49 +436,43 @@ module iwt_order
   end
 
   // A head named by an event of this cycle is taken ahead of the picker's
-  // choice, with the event's own node, so that the event compare reaches
-  // neither the pickers nor their node muxes. The rotation moves only with
-  // the picker's own choice.
+  // choice, so that the event compare does not reach the pickers. The
+  // rotation moves only with the picker's own choice.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       event_offer[bank] = event_match[bank] & ~candidate_any & ~updating;
     end
   end
 
+  // The queues above the last choice come first, then all queues in order.
+  // The queue number comes from the index tree, and the one-hot is decoded
+  // from the number.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [QUEUES-1:0] masked;
-      logic [QUEUES-1:0] masked_above;
-      logic [QUEUES-1:0] request_above;
+      logic [ROUND_W:0] lowest;
       for (int queue = 0; queue < QUEUES; queue++) begin
         pick_request[bank][queue] = offer_valid[queue]
                                  && offer_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank);
       end
-      masked        = pick_request[bank] & rotate_mask[bank];
-      masked_above  = above_lowest(masked);
-      request_above = above_lowest(pick_request[bank]);
-      if (|masked) begin
-        ready_onehot[bank] = masked & ~masked_above;
-        rotate_next[bank]  = masked_above;
+      lowest             = lowest_index({pick_request[bank], pick_request[bank] & rotate_mask[bank]});
+      ready_found[bank]  = lowest[ROUND_W];
+      ready_queue[bank]  = lowest[QUEUE_W-1:0];
+      ready_onehot[bank] = ready_found[bank] ? QUEUES'(1) << ready_queue[bank] : '0;
+      rotate_next[bank]  = queues_above(ready_queue[bank]);
+
+      event_found[bank] = |event_offer[bank];
+      event_queue[bank] = '0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        event_queue[bank] = event_queue[bank] | (QUEUE_W'(queue) & {QUEUE_W{event_offer[bank][queue]}});
       end
-      else begin
-        ready_onehot[bank] = pick_request[bank] & ~request_above;
-        rotate_next[bank]  = request_above;
-      end
-      if (|event_offer[bank]) begin
+
+      if (event_found[bank]) begin
         pick_onehot[bank] = event_offer[bank];
-        pick_node[bank]   = {BANK_W'(bank), ready_entry_r[bank]};
+        pick_queue[bank]  = event_queue[bank];
       end
       else begin
         pick_onehot[bank] = ready_onehot[bank];
-        pick_node[bank]   = '0;
-        for (int queue = 0; queue < QUEUES; queue++) begin
-          pick_node[bank] = pick_node[bank] | (offer_node[queue] & {NODE_W{ready_onehot[bank][queue]}});
-        end
-      end
-      pick_queue[bank] = '0;
-      for (int queue = 0; queue < QUEUES; queue++) begin
-        pick_queue[bank] = pick_queue[bank] | (QUEUE_W'(queue) & {QUEUE_W{pick_onehot[bank][queue]}});
+        pick_queue[bank]  = ready_queue[bank];
       end
     end
   end
@@ -448,8 +486,8 @@ module iwt_order
     end
     else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        candidate_valid[bank] <= |pick_request[bank] || |event_offer[bank];
-        if (|pick_request[bank] && !(|event_offer[bank])) begin
+        candidate_valid[bank] <= ready_found[bank] || event_found[bank];
+        if (ready_found[bank] && !event_found[bank]) begin
           rotate_mask[bank] <= rotate_next[bank];
         end
       end
@@ -460,7 +498,6 @@ module iwt_order
     for (int bank = 0; bank < BANKS; bank++) begin
       candidate_onehot[bank] <= pick_onehot[bank];
       candidate_queue[bank]  <= pick_queue[bank];
-      candidate_node[bank]   <= pick_node[bank];
     end
   end
 
@@ -497,11 +534,17 @@ module iwt_order
 
   assign grant_fire = |grant_bank;
 
-  // Each candidate's successor is read from the queue registers by the
-  // candidate's own one-hot, apart from the grant decision, so that the
-  // grant only selects among four.
+  // Each candidate's head and successor are read from the queue registers
+  // by the candidate's own one-hot, apart from the grant decision, so that
+  // the grant only selects among four. The head read here is the node
+  // picked, because a queue in its update cycle offers the successor that
+  // becomes its head at the pick edge, and any other queue its head.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
+      candidate_head[bank] = '0;
+      for (int queue = 0; queue < QUEUES; queue++) begin
+        candidate_head[bank] = candidate_head[bank] | (head_node[queue] & {NODE_W{candidate_onehot[bank][queue]}});
+      end
       candidate_succ_valid[bank] = |(candidate_onehot[bank] & succ_valid);
       candidate_succ_last[bank]  = |(candidate_onehot[bank] & succ_last);
       candidate_succ[bank]       = '0;
@@ -523,7 +566,7 @@ module iwt_order
     grant_arrive     = 1'b0;
     for (int bank = 0; bank < BANKS; bank++) begin
       grant_queue      = grant_queue | (candidate_queue[bank] & {QUEUE_W{grant_bank[bank]}});
-      grant_head       = grant_head | (candidate_node[bank] & {NODE_W{grant_bank[bank]}});
+      grant_head       = grant_head | (candidate_head[bank] & {NODE_W{grant_bank[bank]}});
       grant_succ_valid = grant_succ_valid | (candidate_succ_valid[bank] && grant_bank[bank]);
       grant_succ_last  = grant_succ_last | (candidate_succ_last[bank] && grant_bank[bank]);
       grant_succ       = grant_succ | (candidate_succ[bank] & {NODE_W{grant_bank[bank]}});
@@ -786,7 +829,7 @@ module iwt_order
   // A head that is not ready, with every earlier write of its queue gone
   // from the commit port, is released once. The flags are cleared while a
   // flip is between its broadcast and the last flp_done, so every such head
-  // is released again after it.
+  // is released again after it, and no release leaves in that window.
   //
   // A queue that was a candidate at the last edge is left out: if it was
   // granted it still shows the granted head, and otherwise its head is
@@ -800,17 +843,35 @@ module iwt_order
                             && !head_ready[queue]
                             && !in_flight[queue]
                             && !release_sent[queue]
-                            && !offered[queue]
-                            && !flip_window;
+                            && !offered[queue];
     end
   end
 
-  assign release_onehot = lowest_one(release_request);
+  // The lowest request is picked one edge before its message and sent if
+  // its queue still requests then. A request that stands in two
+  // consecutive cycles names the same head, because a valid head moves only
+  // at an update and a queue in its update cycle does not request. The
+  // picked queue is left out of the next pick.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      release_pick <= '0;
+    end
+    else begin
+      release_pick <= lowest_one(release_request & ~release_pick);
+    end
+  end
+
+  assign release_send = release_pick & release_request;
 
   always_comb begin
     release_node = '0;
+    release_bank = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
-      release_node = release_node | (head_node[queue] & {NODE_W{release_onehot[queue]}});
+      release_node = release_node | (head_node[queue] & {NODE_W{release_send[queue]}});
+      for (int bank = 0; bank < BANKS; bank++) begin
+        release_bank[bank] = release_bank[bank]
+                          | (release_send[queue] && head_node[queue][NODE_W-1 -: BANK_W] == BANK_W'(bank));
+      end
     end
   end
 
@@ -820,7 +881,7 @@ module iwt_order
     end
     else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
-        if (release_onehot[queue]) begin
+        if (release_send[queue]) begin
           release_sent[queue] <= 1'b1;
         end
         else if (updating[queue]) begin
@@ -831,13 +892,11 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || flip_window) begin
       ord_release_valid <= '0;
     end
     else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        ord_release_valid[bank] <= |release_onehot && release_node[NODE_W-1 -: BANK_W] == BANK_W'(bank);
-      end
+      ord_release_valid <= release_bank;
     end
   end
 
@@ -871,6 +930,24 @@ module iwt_order
     end
   end
 
+  // A valid candidate's head, read in the grant cycle, is the node that its
+  // picker chose at the last edge
+  logic [NODE_W-1:0] picked_node [BANKS];
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      picked_node[bank] <= event_found[bank] ? {BANK_W'(bank), ready_entry_r[bank]} : offer_node[ready_queue[bank]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (!candidate_valid[bank] || candidate_head[bank] == picked_node[bank]);
+      end
+    end
+  end
+
   // The registered update bit equals its direct form from the registered
   // grant and the queue's head of the same cycle
   logic [BANKS-1:0] granted_bank;
@@ -889,6 +966,14 @@ module iwt_order
       for (int queue = 0; queue < QUEUES; queue++) begin
         assert (updating[queue] == (offered[queue] && granted_bank[head_node[queue][NODE_W-1 -: BANK_W]]));
       end
+    end
+  end
+
+  // A picked release's queue has not yet sent its release, so no head is
+  // released twice between flips
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      assert (!(|(release_pick & release_sent)));
     end
   end
 
