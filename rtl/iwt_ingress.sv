@@ -66,6 +66,7 @@ module iwt_ingress
   logic [INGRESS_ENTRIES-1:0] write_slot;
   logic [INGRESS_ENTRIES-1:0] read_slot;
   logic [COUNT_W-1:0]   buffer_count;
+  logic                 buffer_open;
   logic [ADDR_W-1:0]    head_addr;
   logic [BANK_W-1:0]    head_bank;
 
@@ -117,13 +118,20 @@ module iwt_ingress
   // bound the writes in the slice to six, so a slot is always free.
   assign port_write = {d2h_addr, d2h_be, d2h_data, d2h_queue, d2h_tag};
 
+  // The slot under the write pointer loads the port in every cycle in which
+  // it is free, whether or not a write is accepted, and only an accepted
+  // write moves the pointer on. Its gate's enable so comes from registers
+  // alone, because d2h_valid arrives too late for a gate that sees its
+  // clock ahead of the tree below it.
+  assign buffer_open = buffer_count != COUNT_W'(INGRESS_ENTRIES);
+
   for (genvar slot = 0; slot < INGRESS_ENTRIES; slot++) begin : g_slot
     logic   slot_clk;
     write_t slot_data;
 
     iwt_clock_gate u_gate (
       .clk         (clk),
-      .enable      (accept && write_slot[slot]),
+      .enable      (buffer_open && write_slot[slot]),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
