@@ -44,7 +44,7 @@ flow-top: top-place top-timing top-images
 $(TOP_BANK)/%: top-force
 	@test -s $(BANK_VIEWS)/$* || { echo "top: no $(BANK_VIEWS)/$*; the bank's flow writes it (make bank-abstract)" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@cmp -s $(BANK_VIEWS)/$* $@ || cp -p $(BANK_VIEWS)/$* $@
+	@cmp -s $(BANK_VIEWS)/$* $@ || cp $(BANK_VIEWS)/$* $@
 
 top-force:
 
