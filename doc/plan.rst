@@ -748,7 +748,7 @@ enables of the commit and ingress port registers the top synthesized to
 about 2,200 cells each, did not fit. With each queue's candidate bit
 registered as well the top synthesizes to 52,243 (sign-off's size check,
 run 25), and with the commit port's select in place of its port register
-to 50,289 (run O2). Placed with scan,
+to 50,289 (run 34). Placed with scan,
 the top holds about 94,000 cells and 13,500 um2, and on a cross of a 75 um
 spine and a 14 um channel (60.5% full) global routing overflowed by 361,184
 over the whole cross. The spine and the channel were therefore widened to

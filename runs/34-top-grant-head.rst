@@ -1,8 +1,8 @@
 =======================================================
-Run O2: Top, Event Copies Kept and Head Read at Grant
+Run 34: Top, Event Copies Kept and Head Read at Grant
 =======================================================
 
-Run O1's misses were the round-robin pick into ``candidate_queue``, led
+Run 33's misses were the round-robin pick into ``candidate_queue``, led
 by a path that spent 250 ps in buffers from one event register to the
 head compares. Its netlist showed why: the event copies, elements of one
 array, had become one memory in synthesis and were merged into one set of
@@ -22,14 +22,14 @@ the unit no longer crosses it before the lookup. The top synthesizes to
 50,289 logic cells, and coverage and mutants pass (27 of 30, with the
 three survivors of the README, and 20 of 20).
 
-The build and views are those of run O1. The make of the placement stage
+The build and views are those of run 33. The make of the placement stage
 was stopped from outside while the placement's design repair ran; the
 repair itself finished and wrote its database, and the stage was finished
 from it with the flow's own steps (``do-3_5_place_dp do-3_place``) under
 the same settings, then ``make top-timing``.
 
 ========================= ================ ================
-Figure                    Run O1           Run O2
+Figure                    Run 33           Run 34
 ========================= ================ ================
 top logic cells           50,567           50,289
 registers                 14,051           14,215
@@ -85,6 +85,6 @@ about 260 ps to spare with the port register (run 29), so the select now
 uses the commit port's output budget, and the tree stage will show whether
 repair holds it.
 
-Run O2 is one placement. Run O3 places the same netlist on the tree-stage
+Run 34 is one placement. Run 35 places the same netlist on the tree-stage
 bank views of run 29, as a second sample. No tree stage or global route was
 run on this placement.

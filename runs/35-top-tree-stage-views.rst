@@ -1,10 +1,10 @@
 ==============================================
-Run O3: Top, Run O2's Netlist on Other Views
+Run 35: Top, Run 34's Netlist on Other Views
 ==============================================
 
 Runs 29 and 30 placed one netlist 61 ps apart, with the bank's tree-stage
 views in run 29 and its routed views in run 30 as the only difference.
-Run O3 repeats that comparison for run O2's netlist. The same synthesis
+Run 35 repeats that comparison for run 34's netlist. The same synthesis
 and floorplan were placed against the bank's tree-stage views that run 29
 used (``make top-place top-timing``, four threads).
 Since the flow copies the views with their old dates, the top's database
@@ -12,7 +12,7 @@ after synthesis was removed first, so that every stage from the floorplan
 on ran again; synthesis itself did not.
 
 ========================= ================ ================
-Figure                    Run O2           Run O3
+Figure                    Run 34           Run 35
 ========================= ================ ================
 bank views                routed           tree stage
 standard cells placed     95,083           95,139
@@ -48,7 +48,7 @@ The worst ends are now the synchronous reset of order unit registers,
 whose path is the reset register's buffer tree alone (about 1,000 ps
 across the unit), and the commit port's select. The pick into
 ``candidate_queue`` reads +11.8 ps and the link file's read data into
-``succ_ready`` +43.3 ps. The two placements of run O2's netlist lie 4 ps
+``succ_ready`` +43.3 ps. The two placements of run 34's netlist lie 4 ps
 apart in worst slack, both within the target of -55 ps.
 
 The reset tree was not changed. No tree stage or global route was run on

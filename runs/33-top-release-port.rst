@@ -1,5 +1,5 @@
 ============================================
-Run O1: Top, Release Pick and Commit Port
+Run 33: Top, Release Pick and Commit Port
 ============================================
 
 Run 30's worst paths began at registers whose fan-out crossed the order
@@ -24,7 +24,7 @@ views of run 30 (``make top-place top-timing``, four threads), with run 30's
 floorplan.
 
 ========================= ================ ================ ================
-Figure                    Run 29           Run 30           Run O1
+Figure                    Run 29           Run 30           Run 33
 ========================= ================ ================ ================
 bank views                tree stage       routed           routed
 top logic cells           52,302           52,302           50,567
@@ -77,7 +77,7 @@ Synthesis had merged the event copies into one set of registers: the
 netlist holds 24 event entry flops and 4 valid flops, not one set for each
 group of queues, because the copies were elements of one array, which
 synthesis makes a memory and whose equal elements it then merges. The
-copies of run 26 were merged in the same way. Run O2 gives each copy
+copies of run 26 were merged in the same way. Run 34 gives each copy
 registers of its own.
 
 The ingress miss is one endpoint behind a single net of 45.7 fF, with a

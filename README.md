@@ -36,18 +36,18 @@ run.
   unit's bank-port registers load through enables, not clock gates, and
   the commit port shows the oldest of eight buffer slots through a select
   by a registered read pointer, so that `cmt_ready` reaches only the
-  pointer, the count and `cmt_valid` (run O1). Registered pick requests
+  pointer, the count and `cmt_valid` (run 33). Registered pick requests
   and event matches, tried in runs 18 to 21, took the synthesized top to
   60,096 logic cells against sign-off's 54,000 and were withdrawn (run
   23). The head compare of each group of 8 queues takes the banks' ready
   events from a copy of the event registers of its own, and an assertion
   checks in every bench run that each copy equals the events. Up to run
-  O1 synthesis merged the copies into one set of registers; since run O2
+  33 synthesis merged the copies into one set of registers; since run 34
   each copy is a register of its own generate block. The release is
   picked one edge before its message, each picker forms its queue number
   by a tree over its requests, and a candidate's node is read from its
-  queue's head register in the grant cycle (runs O1 and O2). The current
-  RTL gives 50,289 logic cells (sign-off's size check on run O2's
+  queue's head register in the grant cycle (runs 33 and 34). The current
+  RTL gives 50,289 logic cells (sign-off's size check on run 34's
   synthesis). The device-bias latency is 13 cycles (limit 14), checked
   by the bench. One
   queue alone commits
@@ -69,8 +69,8 @@ run.
   every signal net again, which is the default.
 - Top: the routed top is still run 15's, from an earlier RTL, with its
   sign-off misses in `signoff/pending`. The current RTL places at
-  -17.4 ps (TNS -54.1 ps, 5 endpoints, run O2) on the routed bank's views
-  and at -13.3 ps (TNS -30.2 ps, 7 endpoints, run O3) on its tree-stage
+  -17.4 ps (TNS -54.1 ps, 5 endpoints, run 34) on the routed bank's views
+  and at -13.3 ps (TNS -30.2 ps, 7 endpoints, run 35) on its tree-stage
   views, with no endpoint beyond -55 ps. The misses left are the commit
   port's select into `cmt_data` and the synchronous reset's buffer tree
   into order unit registers. Run 26's RTL placed at -145.5 ps, with 32
@@ -121,9 +121,9 @@ section Targets, and the figures from the runs named in the last column
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
 | Single-queue device-bias rate | 1000 writes per kcycle (review finding 14) | 442.5 (missed) | bench `test=workload`, `tests/test_single_queue.py` |
 | Bank cells at synthesis | about 26,000 | 26,084 | sign-off size check, run 28, current RTL |
-| Top cells at synthesis | about 18,000 | 55,044 (missed; 50,289 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run O2, current RTL; datasheet section 10.2 |
+| Top cells at synthesis | about 18,000 | 55,044 (missed; 50,289 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 34, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | -8.3 ps with scan | run 07, ideal clocks |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -17.4 ps with scan (TNS -54.1 ps) on the routed bank's views, and -13.3 ps (TNS -30.2 ps) for the same netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs O2 and O3, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -17.4 ps with scan (TNS -54.1 ps) on the routed bank's views, and -13.3 ps (TNS -30.2 ps) for the same netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs 34 and 35, current RTL and floorplan, ideal clocks, with setup repair in the placement stage |
 | Top global-route overflow | 0 | 447 and 372 (missed), global route of the placed top alone | runs 29 and 30, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
 | Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
