@@ -60,6 +60,8 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 29  iwt_top  64      placement -144.2  -12,231    +19.1 447      \-     14,062       ``29-top-files-at-fence-ends.rst``
 30  iwt_top  64      placement -205.5  -75,197    +18.7 372      \-     14,070       ``30-top-current-floorplan.rst``
 30  iwt_top  64      cts       -228.7  -54,745    -117  \-       \-     \-           ``30-top-current-floorplan.rst``
+31  iwt_top  64      cts       -302.8  -55,099    -37.5 \-       \-     \-           ``31-top-tree-and-route.rst``
+32  iwt_bank 64      eco       -15.7   -112.2     \-    \-       1      \-           ``32-bank-full-eco.rst``
 33  iwt_top  64      placement -170.9  -526       +20.0 \-       \-     13,861       ``33-top-release-port.rst``
 34  iwt_top  64      placement -17.4   -54        +18.9 \-       \-     13,884       ``34-top-grant-head.rst``
 35  iwt_top  64      placement -13.3   -30        +19.4 \-       \-     13,892       ``35-top-tree-stage-views.rst``
