@@ -33,7 +33,10 @@ run.
   6.2). Each queue's update bit is registered at the grant, and so is
   the bit that marks a queue holding a candidate; assertions check in
   every bench run that both equal their direct forms. The ingress
-  unit's bank-port registers load through enables, not clock gates, and
+  unit's bank-port registers load through enables, not clock gates, its
+  slot gates take their enable from the write pointer and a registered
+  buffer-open flag rather than from `d2h_valid` (run 31's tree stage was
+  led by that enable at -378.8 ps), and
   the commit port shows the oldest of eight buffer slots through a select
   by a registered read pointer, so that `cmt_ready` reaches only the
   pointer, the count and `cmt_valid` (run 33). Registered pick requests
@@ -63,10 +66,11 @@ run.
   gate-level simulation among them; slack (setup -26.8 ps at SS in
   `func_aged`, 17 endpoints; hold met, +3.4 ps at FF) and electrical (138
   slew pins at SS) stay open, since no repair runs after detailed
-  routing. The ECO stage on the routed bank (`make bank-eco`) repaired
-  run 19's setup to +5.9 ps, but its incremental route stood at 3,633
-  violations after three passes; it now also has a full mode that routes
-  every signal net again, which is the default.
+  routing. The ECO stage on the routed bank (`make bank-eco`) in its
+  full mode, which routes every signal net again, took run 28's bank to
+  setup -7.7 ps (15 endpoints) and 17 slew pins, all on clock leaf
+  buffers, at sign-off, but left one M3 spacing marker at the router
+  (run 32). It is not yet the bank that the top and the views take.
 - Top: the routed top is still run 15's, from an earlier RTL, with its
   sign-off misses in `signoff/pending`. The current RTL places at
   -17.4 ps (TNS -54.1 ps, 5 endpoints, run 34) on the routed bank's views
@@ -90,8 +94,12 @@ run.
   flow's hold repair leaves the `clk` and `cfg_clk` crossings to sign-off,
   since with both corners loaded the flow reads false hold misses there.
   The tree stage's setup repair stood at -156 to -174 ps for two hours
-  (run 26) and now stops after two passes. No current-RTL top has been
-  routed.
+  (run 26) and now stops after two passes. After the tree, the lockup
+  latches behind the banks' scan outputs are moved onto their banks'
+  clock nets, where run 30 read hold at -116.8 ps with them on the
+  register tree, and hold repair stops at 7% of the cells in buffers
+  (run 31). Run 31 takes run 26's RTL through the tree stage and routing.
+  No top of the current RTL has been routed.
 - Mutants at the top: 27 of 30 are caught. The three survivors were each
   applied by hand and traced, and none can be seen at the ports in legal
   operation: the bank tracker's `sent_select` with `ord_ready_valid` stuck
