@@ -331,7 +331,10 @@ credit until every bank shows ``ing_ready``.
 
 The six ingress buffer slots are the D2H port registers: a write that the
 sender holds a credit for is written into the next slot at the port, and a
-write without a credit is never stored. The oldest write goes from its slot
+write without a credit never enters the buffer. The free slot under the
+write pointer loads the port in every cycle, and only an accepted write
+moves the pointer on, so the slot's clock gate is enabled from registers
+alone and never from ``d2h_valid``. The oldest write goes from its slot
 into the ``ing_`` registers when ingress is not stopped and the target bank
 has a free entry, so writes leave in arrival order and a write that meets no
 contention spends one cycle in its slot. The bank is
