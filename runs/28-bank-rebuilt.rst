@@ -27,7 +27,9 @@ round 4                      6          2
 round 5                      6          0
 ============================ ========== ==========
 
-Global routing had no overflow. The
+Its placement, timed alone at SS in ``func_aged`` with ideal clocks
+(``make bank-timing``), reads +25.3 ps of setup slack, no negative total
+and +9.8 ps of hold. Global routing had no overflow. The
 flow's final report read -26.83 ps and a total of -397.48 ps of setup
 slack at SS (run 19: -32.16 and -327.8 ps). The tree stage put in 3,041
 hold buffers and global routing 223 more, with 962 slew buffers.

@@ -55,6 +55,7 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 26  iwt_top  64      placement -145.5  -5,042     +18.8 13,514   \-     14,080       ``26-top-event-copies.rst``
 26  iwt_top  64      cts       -173.7  \-         \-    \-       \-     \-           ``26-top-event-copies.rst``
 27  iwt_top  64      placement -192.3  -9,649     +11.5 27,991   \-     14,073       ``27-top-spine-fence.rst``
+28  iwt_bank 64      placement +25.3   0          +9.8  \-       \-     \-           ``28-bank-rebuilt.rst``
 28  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``28-bank-rebuilt.rst``
 28  iwt_bank 64      route     -26.8   -397.5     +3.4  \-       0      5,736        ``28-bank-rebuilt.rst``
 29  iwt_top  64      placement -144.2  -12,231    +19.1 447      \-     14,062       ``29-top-files-at-fence-ends.rst``
