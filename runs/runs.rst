@@ -66,4 +66,5 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 33  iwt_top  64      placement -170.9  -526       +20.0 \-       \-     13,861       ``33-top-release-port.rst``
 34  iwt_top  64      placement -17.4   -54        +18.9 \-       \-     13,884       ``34-top-grant-head.rst``
 35  iwt_top  64      placement -13.3   -30        +19.4 \-       \-     13,892       ``35-top-tree-stage-views.rst``
+36  iwt_top  64      placement -33.8   -48        +18.9 \-       \-     13,941       ``36-top-current-rtl.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

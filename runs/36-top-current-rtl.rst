@@ -1,0 +1,32 @@
+===========================
+Run 36: Top, Current RTL
+===========================
+
+The current RTL, with the order and commit changes of runs 33 to 35 and
+the ingress slot gates' registered enable, was built from synthesis in a
+build folder of its own against run 28's routed bank views (``make
+top-place top-timing top-cts``, four threads, commit ca3fe1f for the
+RTL and flow).
+
+Placement
+---------
+
+Timed alone at SS in ``func_aged`` with ideal clocks (``make
+top-timing``), the placed top reads -33.8 ps of setup slack and -48.3 ps
+in all over two endpoints, both in the order unit's pick into
+``candidate_any`` from the ``updating`` registers, and +18.9 ps of hold.
+
+========================== ============ ============ ============
+Figure                     Run 30       Run 34       Run 36
+========================== ============ ============ ============
+RTL                        run 26       order and    run 34 and
+                                        commit       ingress gates
+placed WNS (ps)            -205.5       -17.4        -33.8
+placed TNS (ps)            -75,196.8    -54.1        -48.3
+placed hold (ps)           +18.7        +18.9        +18.9
+standard-cell area (um2)   14,070       13,884       13,941
+========================== ============ ============ ============
+
+The two placements of the current order and commit RTL (runs 34 and 36)
+differ by 16 ps at the worst endpoint, within the spread seen between
+runs 29 and 30, and both lie inside the -55 ps target.
