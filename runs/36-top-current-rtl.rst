@@ -11,6 +11,10 @@ RTL and flow).
 Placement
 ---------
 
+``runs/pictures/top_run36.png`` shows the placement: the order unit's
+cells in its fence along the spine, the register files at the fence's
+ends, and the ingress and commit units in the cross's arms.
+
 Timed alone at SS in ``func_aged`` with ideal clocks (``make
 top-timing``), the placed top reads -33.8 ps of setup slack and -48.3 ps
 in all over two endpoints, both in the order unit's pick into
