@@ -71,3 +71,28 @@ banks, and -100.5 ps on ``u_config.cfg_rdata`` in the clk to cfg_clk
 crossing, which the flow's hold repair leaves out. So the crossings'
 exclusion hides real misses at this tree, not only the two-corner
 artefact for which it was written.
+
+Global route
+------------
+
+Global routing (twenty rounds to remove overflow, no repair after it)
+took 66 minutes and ended with 1,586 overflows, against the 372 of the
+placed top alone (run 30). Most of the growth is on M6 and M7, the layers
+to which the clock nets are held, where the tree's trunks and the 7,624
+hold buffers meet at the centre of the cross:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1221127        646094           52.91%             8 /  0 / 228
+   M3             1629868        979319           60.09%             1 /  4 / 142
+   M4             1243180        548785           44.14%             9 /  0 / 221
+   M5             1208878        521627           43.15%             1 /  3 / 51
+   M6              770734        248232           32.21%             5 /  1 / 394
+   M7              780292        120996           15.51%             1 /  3 / 550
+   Total          6854079       3065053           44.72%            25 / 11 / 1586
+
+The detailed route was started on this global route, although it
+overflows and setup misses by 302.8 ps, as the first complete pass of
+the current floorplan through routing, to show what the router, LVS and
+the power grid make of it.
