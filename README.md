@@ -132,7 +132,7 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | about 18,000 | 55,044 (missed; 50,289 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 34, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | +25.3 ps with scan (hold +9.8 ps) | run 28's placement, `make bank-timing`, ideal clocks |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -33.8 ps with scan (TNS -48.3 ps) for the current RTL on the routed bank's views (run 36); -17.4 ps (TNS -54.1 ps) without the ingress gates' change on the same views, and -13.3 ps (TNS -30.2 ps) for that netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs 36, 34 and 35, current floorplan, ideal clocks, with setup repair in the placement stage |
-| Top global-route overflow | 0 | 1,586 after the tree stage (missed, run 31, most on the clock layers M6 and M7); 447 and 372 for the placed top alone (runs 29 and 30) | runs 29 and 30, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
+| Top global-route overflow | 0 | 1,586 after the tree stage (missed, run 31, most on the clock layers M6 and M7); 447 and 372 for the placed top alone (runs 29 and 30) | runs 31, 29 and 30, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
 | Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
