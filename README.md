@@ -73,11 +73,13 @@ run.
   (run 32). It is not yet the bank that the top and the views take.
 - Top: the routed top is still run 15's, from an earlier RTL, with its
   sign-off misses in `signoff/pending`. The current RTL places at
-  -17.4 ps (TNS -54.1 ps, 5 endpoints, run 34) on the routed bank's views
-  and at -13.3 ps (TNS -30.2 ps, 7 endpoints, run 35) on its tree-stage
-  views, with no endpoint beyond -55 ps. The misses left are the commit
-  port's select into `cmt_data` and the synchronous reset's buffer tree
-  into order unit registers. Run 26's RTL placed at -145.5 ps, with 32
+  -33.8 ps (TNS -48.3 ps, 2 endpoints, run 36) on the routed bank's
+  views, led by the order unit's pick from `updating` into
+  `candidate_any`. Without the ingress gates' change it placed at
+  -17.4 ps (run 34) on the same views and -13.3 ps (run 35) on the
+  tree-stage views, led by the commit port's select into `cmt_data` and
+  the synchronous reset's buffer tree. No endpoint lies beyond -55 ps in
+  any of the three. Run 26's RTL placed at -145.5 ps, with 32
   endpoints beyond -55 ps, all in the round-robin pick of the order unit
   into its candidate registers, where most of each path is wire across
   the unit's 153 um fence. With
