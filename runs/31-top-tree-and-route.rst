@@ -96,3 +96,21 @@ The detailed route was started on this global route, although it
 overflows and setup misses by 302.8 ps, as the first complete pass of
 the current floorplan through routing, to show what the router, LVS and
 the power grid make of it.
+
+Detailed route
+--------------
+
+The detailed router's first pass took 47.6 minutes and 31.5 GB at eight
+threads and left 71,553 violations, more than the 50,701 that run 15 left
+after a round of repair on its overflowed route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 71553.
+   [INFO DRT-0267] cpu time = 05:58:12, elapsed time = 00:47:36, memory = 28441.74 (MB), peak = 31482.80 (MB)
+
+The run was stopped there, in its first repair round, because the three
+rounds, the final report and a sign-off of the top could not end within
+the working session. No routed database of run 31 exists. A route of
+this floorplan needs the overflow at the channel mouths and on the clock
+layers removed first.

@@ -34,3 +34,23 @@ standard-cell area (um2)   14,070       13,884       13,941
 The two placements of the current order and commit RTL (runs 34 and 36)
 differ by 16 ps at the worst endpoint, within the spread seen between
 runs 29 and 30, and both lie inside the -55 ps target.
+
+Tree stage
+----------
+
+The tree stage (``make top-cts``) hung cfg_clk's gate on
+``clknet_2_1_0_clk_regs``, 17.4 ps from clk's median, and moved the 32
+lockup latches behind the banks onto their banks' clock nets. Its setup
+repair started at -149.9 ps over 532 endpoints, led by
+``u_config.page_low[17]``, and went slowly beside run 31's detailed
+route: after 200 iterations in about 75 minutes it stood at -108.1 ps
+over 258 endpoints, led by the order unit's pick into
+``candidate_any[56]``, the placement's worst path, where the clock tree
+adds about 75 ps of skew. The run was stopped there at the end of the
+working session, so this run has no tree-stage database and no hold
+figure.
+
+.. code-block:: text
+
+       0* | ... | -149.935 |   -22345.3 |   -14987.6 |    532 | u_config.page_low\[17\]$_SDFFE_PN0P_/D
+     200+ | ... | -108.064 |   -20714.0 |    -3261.4 |    258 | u_order/candidate_any\[56\]$_SDFF_PN0_/D

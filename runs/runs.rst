@@ -62,9 +62,12 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 30  iwt_top  64      placement -205.5  -75,197    +18.7 372      \-     14,070       ``30-top-current-floorplan.rst``
 30  iwt_top  64      cts       -228.7  -54,745    -117  \-       \-     \-           ``30-top-current-floorplan.rst``
 31  iwt_top  64      cts       -302.8  -55,099    -37.5 \-       \-     \-           ``31-top-tree-and-route.rst``
+31  iwt_top  64      grt       \-      \-         \-    1,586    \-     \-           ``31-top-tree-and-route.rst``
+31  iwt_top  64      route     \-      \-         \-    \-       71,553 \-           ``31-top-tree-and-route.rst``
 32  iwt_bank 64      eco       -15.7   -112.2     \-    \-       1      \-           ``32-bank-full-eco.rst``
 33  iwt_top  64      placement -170.9  -526       +20.0 \-       \-     13,861       ``33-top-release-port.rst``
 34  iwt_top  64      placement -17.4   -54        +18.9 \-       \-     13,884       ``34-top-grant-head.rst``
 35  iwt_top  64      placement -13.3   -30        +19.4 \-       \-     13,892       ``35-top-tree-stage-views.rst``
 36  iwt_top  64      placement -33.8   -48        +18.9 \-       \-     13,941       ``36-top-current-rtl.rst``
+36  iwt_top  64      cts       -108.1  -20,714    \-    \-       \-     \-           ``36-top-current-rtl.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

@@ -100,8 +100,11 @@ run.
   latches behind the banks' scan outputs are moved onto their banks'
   clock nets, where run 30 read hold at -116.8 ps with them on the
   register tree, and hold repair stops at 7% of the cells in buffers
-  (run 31). Run 31 takes run 26's RTL through the tree stage and routing.
-  No top of the current RTL has been routed.
+  (run 31). Run 31 took run 26's RTL through the tree stage and global
+  routing (1,586 overflows, most on the clock layers); its detailed
+  route's first pass left 71,553 violations and was stopped. No top of
+  the current RTL has been routed, and its tree stage (run 36) was
+  stopped in its setup repair at -108.1 ps.
 - Mutants at the top: 27 of 30 are caught. The three survivors were each
   applied by hand and traced, and none can be seen at the ports in legal
   operation: the bank tracker's `sent_select` with `ord_ready_valid` stuck
