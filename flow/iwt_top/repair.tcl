@@ -11,9 +11,14 @@
 # A bound on its iterations (-max_iterations) still stops it with that
 # assertion when the bound is reached (run 26's placement stage), so the
 # number of passes is the only bound.
+# No pass at all skips the setup repair.
 proc ::repair_timing_helper {args} {
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS) \
-      -max_passes $::env(TOP_REPAIR_PASSES) -verbose
+  if {$::env(TOP_REPAIR_PASSES) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_REPAIR_TNS) \
+        -max_passes $::env(TOP_REPAIR_PASSES) -verbose
+  } else {
+    utl::info FLW 996 "no setup repair: TOP_REPAIR_PASSES is 0"
+  }
   repair_hold_within_clocks
 }
 
