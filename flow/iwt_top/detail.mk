@@ -6,7 +6,7 @@
 # after six (run 28). The top has about four times the bank's cells: its
 # first round took 47.6 minutes and left 71,553 violations on an overflowed
 # global route (run 31), and run 15's first repair round took about 45
-# minutes more. The route stops after the first repair round, so that the
-# route, the GDS and the sign-off fit one working session, and keeps what
-# remains for the sign-off's drc and routing checks to report.
-TOP_DETAIL_ROUNDS := 2
+# minutes more. The route stops after its first round, so that the tree,
+# the routes, the GDS and the sign-off fit one working session, and keeps
+# what remains for the sign-off's drc and routing checks to report.
+TOP_DETAIL_ROUNDS := 1

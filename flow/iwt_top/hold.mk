@@ -23,5 +23,10 @@ TOP_REPAIR_PASSES := 20
 TOP_TREE_REPAIR_PASSES := 0
 
 # Hold repair stops once its buffers reach this share of the cells
-# (flow/iwt_top/repair.tcl)
-TOP_HOLD_BUFFER_PERCENT := 7
+# (flow/iwt_top/repair.tcl). On the current RTL's tree (run 37) it took
+# the total from -259.5 ns to -28.6 ns with 4,785 buffers in about 15
+# minutes, and then gained about 120 ps a minute; at 7% it had 5,237
+# buffers and -20.8 ns after 28 minutes, with the worst endpoint, the
+# divider's phase register behind the cfg_phase input, unchanged at
+# -178.1 ps throughout.
+TOP_HOLD_BUFFER_PERCENT := 4
