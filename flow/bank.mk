@@ -155,34 +155,6 @@ $(BANK_ECO_RESULTS)/6_final.odb: $(BANK_ECO_RESULTS)/6_1_fill.odb
 $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_final.odb
 	$(BANK_ORFS) FLOW_VARIANT=eco GDS_ALLOW_EMPTY='fake.*' do-gds
 
-# A second ECO round on the first round's result, into the flow variant
-# eco2: repair as in the first round, and every signal net that the first
-# round's detailed route left in a violation routed again with the changed
-# nets, in the incremental mode (flow/iwt_bank/eco.mk)
-BANK_ECO2_RESULTS := $(BANK_WORK)/results/asap7/iwt_bank/eco2
-BANK_ECO_REPORTS  := $(BANK_WORK)/reports/asap7/iwt_bank/eco
-
-.PHONY: bank-eco2
-bank-eco2: $(BANK_ECO2_RESULTS)/6_final.gds
-
-$(BANK_ECO2_RESULTS)/6_1_fill.odb: $(BANK_ECO_RESULTS)/6_final.odb $(STAMPS)/bank-eco.sha
-	mkdir -p $(BANK_ECO2_RESULTS)
-	cp $(BANK_ECO_RESULTS)/5_route.sdc $(BANK_ECO2_RESULTS)/5_route.sdc
-	$(BANK_ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(BANK_ECO_THREADS) SIGNOFF_MODE=func_aged \
-	    ECO_SOURCE=$(BANK_ECO_RESULTS)/6_final.odb ECO_SPEF=$(BANK_ECO_RESULTS)/6_final.spef \
-	    ECO_DRC_REPORT=$(BANK_ECO_REPORTS)/5_route_drc.rpt ECO_SKIP_DESIGN_REPAIR=1 \
-	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(BANK_ECO_CAP_MARGIN) \
-	    ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
-	    ECO_GLOBAL_ROUTE='$(BANK_ECO_GLOBAL_ROUTE)' ECO_DETAIL_ROUNDS=$(BANK_ECO2_DETAIL_ROUNDS) \
-	    ECO_ROUTE_RESTARTS=$(BANK_ECO_ROUTE_RESTARTS) ECO_ROUTE_MODE=$(BANK_ECO2_ROUTE_MODE) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco
-
-$(BANK_ECO2_RESULTS)/6_final.odb: $(BANK_ECO2_RESULTS)/6_1_fill.odb
-	$(BANK_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
-
-$(BANK_ECO2_RESULTS)/6_final.gds: $(BANK_ECO2_RESULTS)/6_final.odb
-	$(BANK_ORFS) FLOW_VARIANT=eco2 GDS_ALLOW_EMPTY='fake.*' do-gds
-
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------

@@ -43,9 +43,3 @@ BANK_ECO_DETAIL_ROUNDS := $(if $(filter full,$(BANK_ECO_ROUTE_MODE)),$(BANK_DETA
 
 # Restarts of the detailed route after DRT-1231 on an untouched net
 BANK_ECO_ROUTE_RESTARTS := 3
-
-# The second round (eco2) changes few cells after the first, so it keeps
-# the wires of every other net, and its search-and-repair rounds stop once
-# a round leaves no fewer violations than the one before
-BANK_ECO2_ROUTE_MODE    := incremental
-BANK_ECO2_DETAIL_ROUNDS := 20

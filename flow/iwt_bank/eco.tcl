@@ -101,15 +101,8 @@ unset_case_analysis [get_ports scan_en]
 
 # A second pass repairs the nets whose first buffering was judged on a
 # shorter wire than the global route then gave them
-#
-# A second round skips it: the first round left slew misses only at clock
-# leaf buffers, which repair_design does not touch, and on the first round's
-# database it stopped on a net whose global route reached 10 of its 11 pins
-# (RSZ-0074), also after a fresh global route of every net
-if {![info exists ::env(ECO_SKIP_DESIGN_REPAIR)] || !$::env(ECO_SKIP_DESIGN_REPAIR)} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
 set_case_analysis 0 [get_ports scan_en]
 
@@ -194,37 +187,6 @@ dict for {name pins} $routed_before {
     }
 }
 utl::info FLW 950 "[dict size $changed_cells] cells new, moved or resized, wires taken off $rerouted further nets"
-
-# A second round also takes the wires off every signal net that the source's
-# detailed route left in a violation (its 5_route_drc.rpt), so that the
-# router draws them again around the supply wires
-if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
-    if {![file readable $::env(ECO_DRC_REPORT)]} {
-        utl::error FLW 958 "no routing report $::env(ECO_DRC_REPORT)"
-    }
-    set report [open $::env(ECO_DRC_REPORT)]
-    set marked [dict create]
-    while {[gets $report line] >= 0} {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {[regexp {^net:(.+)$} $source -> name]} {
-                dict set marked $name 1
-            }
-        }
-    }
-    close $report
-    set marked_rerouted 0
-    foreach name [dict keys $marked] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            utl::error FLW 959 "net $name of the routing report is not in the design"
-        }
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr marked_rerouted
-    }
-    utl::info FLW 960 "[dict size $marked] nets in the source's routing violations, wires taken off $marked_rerouted signal nets"
-}
 
 global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE)
 
