@@ -104,6 +104,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-place.s
 	    POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/common/scan_enable.tcl \
 	    PRE_DETAIL_PLACE_TCL=$(CURDIR)/flow/iwt_top/place_repair.tcl \
 	    TOP_FENCE_BAND=$(TOP_FENCE_BAND) TOP_FENCE_MARGIN=$(TOP_FENCE_MARGIN) \
+	    TOP_MOUTH_DEPTH=$(TOP_MOUTH_DEPTH) TOP_MOUTH_REACH=$(TOP_MOUTH_REACH) \
 	    TOP_REPAIR_TNS=$(TOP_REPAIR_TNS) TOP_REPAIR_PASSES=$(TOP_REPAIR_PASSES) do-place
 
 # ---------------------------------------------------------------------------

@@ -60,3 +60,23 @@ foreach inst $members {
 }
 utl::info FLW 921 [format "fence %.1f to %.1f by %.1f to %.1f um, %d cells, %.0f um2" \
     $left $right $bottom $top [llength $members] $area]
+
+# The channel's mouths, where its routes turn into the spine beside the
+# banks' port edges, overflowed in every global route of the cross (runs
+# 29 to 31, 37). With TOP_MOUTH_DEPTH above 0, a soft placement blockage
+# covers each mouth: as deep into the spine as that, and as wide as the
+# channel and TOP_MOUTH_REACH to each side of it.
+if {$::env(TOP_MOUTH_DEPTH) > 0} {
+    set spine_low  [microns [[$south_bank getBBox] yMax]]
+    set spine_high [microns [[$north_bank getBBox] yMin]]
+    set mouth_left  [expr {$channel_low - $::env(TOP_MOUTH_REACH)}]
+    set mouth_right [expr {$channel_high + $::env(TOP_MOUTH_REACH)}]
+    foreach {low high} [list $spine_low [expr {$spine_low + $::env(TOP_MOUTH_DEPTH)}] \
+                            [expr {$spine_high - $::env(TOP_MOUTH_DEPTH)}] $spine_high] {
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $mouth_left] [ord::microns_to_dbu $low] \
+                          [ord::microns_to_dbu $mouth_right] [ord::microns_to_dbu $high]]
+        $blockage setSoft
+        utl::info FLW 927 [format "soft blockage over a mouth, %.1f to %.1f by %.1f to %.1f um" \
+                               $mouth_left $mouth_right $low $high]
+    }
+}

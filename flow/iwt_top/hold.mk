@@ -28,5 +28,6 @@ TOP_TREE_REPAIR_PASSES := 0
 # minutes, and then gained about 120 ps a minute; at 7% it had 5,237
 # buffers and -20.8 ns after 28 minutes, with the worst endpoint, the
 # divider's phase register behind the cfg_phase input, unchanged at
-# -178.1 ps throughout.
+# -178.1 ps throughout. The share counts every instance, so 4% stopped it
+# at 4,208 buffers and -45.6 ns (run 37), short of that knee.
 TOP_HOLD_BUFFER_PERCENT := 4

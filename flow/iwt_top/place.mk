@@ -18,3 +18,8 @@ TOP_TIMING_DRIVEN := 0
 # edges (flow/iwt_top/fence.tcl); the alternative is the spine less a margin
 TOP_FENCE_BAND   := regfiles
 TOP_FENCE_MARGIN := 10
+
+# Soft placement blockages over the channel's mouths (flow/iwt_top/fence.tcl):
+# depth into the spine and reach beside the channel, in um; 0 places none
+TOP_MOUTH_DEPTH := 0
+TOP_MOUTH_REACH := 20
