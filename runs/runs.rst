@@ -68,7 +68,8 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 33  iwt_top  64      placement -170.9  -526       +20.0 \-       \-     13,861       ``33-top-release-port.rst``
 34  iwt_top  64      placement -17.4   -54        +18.9 \-       \-     13,884       ``34-top-grant-head.rst``
 35  iwt_top  64      placement -13.3   -30        +19.4 \-       \-     13,892       ``35-top-tree-stage-views.rst``
-36  iwt_top  64      placement -33.8   -48        +18.9 \-       \-     13,941       ``36-top-current-rtl.rst``
+36  iwt_top  64      placement -33.8   -48        +18.9 505      \-     13,941       ``36-top-current-rtl.rst``
 36  iwt_top  64      cts       -108.1  -20,714    \-    \-       \-     \-           ``36-top-current-rtl.rst``
 38  iwt_bank 64      eco       +7.9    0          +10.1 \-       1,939  \-           ``38-bank-second-eco.rst``
+39  iwt_top  64      placement -20.4   -20        +19.1 492      \-     \-           ``39-top-mouth-blockages.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================
