@@ -31,6 +31,9 @@ placed hold (ps)           +18.7        +18.9        +18.9
 standard-cell area (um2)   14,070       13,884       13,941
 ========================== ============ ============ ============
 
+Ten rounds of global routing of this placement (``make top-congestion``,
+run in the course of run 39) left 505 overflows, at the channel's mouths.
+
 The two placements of the current order and commit RTL (runs 34 and 36)
 differ by 16 ps at the worst endpoint, within the spread seen between
 runs 29 and 30, and both lie inside the -55 ps target.
