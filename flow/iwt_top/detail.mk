@@ -6,7 +6,8 @@
 # after six (run 28). The top has about four times the bank's cells: its
 # first round took 47.6 minutes and left 71,553 violations on an overflowed
 # global route (run 31), and run 15's first repair round took about 45
-# minutes more. The route stops after its first round, so that the tree,
-# the routes, the GDS and the sign-off fit one working session, and keeps
-# what remains for the sign-off's drc and routing checks to report.
+# minutes more. The value is the router's last iteration, counted from 0:
+# 1 gives the first route and one repair round (run 37), so that the tree,
+# the routes, the GDS and the sign-off fit one working session, and the
+# route keeps what remains for the sign-off's drc and routing checks.
 TOP_DETAIL_ROUNDS := 1
