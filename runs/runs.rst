@@ -70,6 +70,9 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 35  iwt_top  64      placement -13.3   -30        +19.4 \-       \-     13,892       ``35-top-tree-stage-views.rst``
 36  iwt_top  64      placement -33.8   -48        +18.9 505      \-     13,941       ``36-top-current-rtl.rst``
 36  iwt_top  64      cts       -108.1  -20,714    \-    \-       \-     \-           ``36-top-current-rtl.rst``
+37  iwt_top  64      cts       \-      \-         -178  \-       \-     \-           ``37-top-current-route.rst``
+37  iwt_top  64      grt       -311.4  -114,856   -363  1,554    \-     \-           ``37-top-current-route.rst``
+37  iwt_top  64      route     -402.2  -165,933   -382  \-       23,465 15,087       ``37-top-current-route.rst``
 38  iwt_bank 64      eco       +7.9    0          +10.1 \-       1,939  \-           ``38-bank-second-eco.rst``
 39  iwt_top  64      placement -20.4   -20        +19.1 492      \-     \-           ``39-top-mouth-blockages.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

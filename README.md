@@ -8,23 +8,28 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after routing](runs/pictures/top_run15.png)
+![Top level after routing](runs/pictures/top_run37.png)
 
-The picture shows `iwt_top` routed on its widened cross (run 15): the four
-banks in the quadrants (grey, with their M6 supply pins), the 150 um spine
+The picture shows `iwt_top` of the current RTL routed on its widened cross
+(run 37): the four banks in the quadrants (grey, under the top's M9 supply
+straps), the 150 um spine
 and the 20 um channel filled with the top's cells and fill, and the two
 register files of the order unit at the middle of the spine.
 `runs/pictures/top_run13.png` shows the placement on the first, narrower
-cross, and `runs/pictures/bank_run19.png` the routed bank (run 19).
+cross, `runs/pictures/top_run36.png` the current RTL's placement, and
+`runs/pictures/bank_run19.png` the routed bank (run 19).
 
 ## Status
 
-The design is **not signed off**, and its RTL is **not frozen**. The
+The design is **not signed off**. Its RTL is **frozen** at commit 1754bff
+(see RTL freeze below). The
 specification, the protocol models, the RTL of both levels, the testbench,
 the constraints of all four modes and the flow of both levels exist at full
 size, with scan chains at both levels, clock trees with the SRAM clock pins on
 the register tree, and the project's own checks. Both levels have reached
-GDS and a whole sign-off run, with misses listed in `signoff/pending`.
+GDS: the bank with a whole sign-off run (run 28), the top of the current
+RTL with a sign-off run in groups, DRC left out (run 37), and the misses
+are listed in `signoff/pending`.
 Figures below name the run that gave them, and `runs/runs.rst` lists every
 run.
 
@@ -70,9 +75,15 @@ run.
   full mode, which routes every signal net again, took run 28's bank to
   setup -7.7 ps (15 endpoints) and 17 slew pins, all on clock leaf
   buffers, at sign-off, but left one M3 spacing marker at the router
-  (run 32). It is not yet the bank that the top and the views take.
-- Top: the routed top is still run 15's, from an earlier RTL, with its
-  sign-off misses in `signoff/pending`. The current RTL places at
+  (run 32). It is not yet the bank that the top and the views take. A
+  second ECO round on it in the incremental mode, to route that marker's
+  net again, left 1,939 violations (run 38) and was taken out again.
+- Top: run 37 took the current RTL from run 36's placement through the
+  tree stage, global and detailed routing and GDS, as a first full pass
+  (run 37): one detailed repair round left 23,465 routing violations on
+  a global route with 1,554 overflows, and sign-off reads setup -402.2 ps
+  and hold -192.3 ps at SS in `func_aged`, with its misses in
+  `signoff/pending`. The current RTL places at
   -33.8 ps (TNS -48.3 ps, 2 endpoints, run 36) on the routed bank's
   views, led by the order unit's pick from `updating` into
   `candidate_any`. Without the ingress gates' change it placed at
@@ -96,15 +107,45 @@ run.
   flow's hold repair leaves the `clk` and `cfg_clk` crossings to sign-off,
   since with both corners loaded the flow reads false hold misses there.
   The tree stage's setup repair stood at -156 to -174 ps for two hours
-  (run 26) and now stops after two passes. After the tree, the lockup
+  (run 26), and after two passes gained little (run 37). After the tree, the lockup
   latches behind the banks' scan outputs are moved onto their banks'
   clock nets, where run 30 read hold at -116.8 ps with them on the
-  register tree, and hold repair stops at 7% of the cells in buffers
-  (run 31). Run 31 took run 26's RTL through the tree stage and global
+  register tree, and hold repair stops at a share of the cells in
+  buffers (7% in run 31, 4% in run 37). Run 31 took run 26's RTL through the tree stage and global
   routing (1,586 overflows, most on the clock layers); its detailed
-  route's first pass left 71,553 violations and was stopped. No top of
-  the current RTL has been routed, and its tree stage (run 36) was
-  stopped in its setup repair at -108.1 ps.
+  route's first pass left 71,553 violations and was stopped. Run 37's
+  tree stage runs no setup repair (two passes had gained 35 ps in 40
+  minutes) and stops hold repair at 4% of the cells in buffers; its
+  global route left 1,554 overflows at the channel's mouths, and soft
+  placement blockages over the mouths did not lower the placed overflow
+  (492 against 505, run 39): 212 of those overflows lie in gcells of no
+  capacity at the banks' corners, on the banks' return ports. Run 37's
+  sign-off ran in groups from a scratch checkout (`signoff run
+  signoff/iwt_top.toml --only GROUP`), so it is no whole run: the
+  function, logic, layout, project and timing checks and LVS finished,
+  and DRC was stopped at landing after 105 of its 224 windows, with no
+  result. Gate-level simulation passes 24 of 24 runs; the logic check
+  against the RTL fails on register correspondence in the order unit
+  (outputs all proved equal), not yet traced. The own
+  checks on run 37 with run 28's bank: the eight scan chains shift
+  through both levels, SLVT 16.0% and hold buffers 2.1% pass, and flat
+  timing (setup -402.2 ps, hold -201.7 ps in `func_aged` at SS), clock
+  insertion and skew, clock layers (49 nets) and starting utilization
+  (22.5%) miss.
+- RTL freeze: the RTL is frozen at commit 1754bff, the last commit that
+  changed `rtl/`. Its last changes were those of runs 33 to 36 (the
+  release pick, the pickers' trees, the event copies, the candidate's
+  head read, the commit port's select and the ingress slot gates'
+  enable), each made for the order unit's or the ingress unit's worst
+  placed paths, with the reasons in those runs' records. The bench
+  passes 15 of 15 runs, and line and branch coverage is 100% at both
+  levels (top 1,011 lines and 327 branches, in run 37's sign-off of the
+  function checks; bank 258 and 95, in run 28's sign-off), and CI runs
+  the coverage check at both levels at every commit. The
+  misses that remain are left to the flow and to ECOs; finding 14 (one
+  queue alone commits 442.5 writes per kcycle) stays open, since meeting
+  it would change the order unit's grant, which the freeze rules out
+  for this revision.
 - Mutants at the top: 27 of 30 are caught. The three survivors were each
   applied by hand and traced, and none can be seen at the ports in legal
   operation: the bank tracker's `sent_select` with `ord_ready_valid` stuck
@@ -136,20 +177,20 @@ section Targets, and the figures from the runs named in the last column
 | Bank cells at synthesis | about 26,000 | 26,084 | sign-off size check, run 28, current RTL |
 | Top cells at synthesis | about 18,000 | 55,044 (missed; 50,289 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 34, current RTL; datasheet section 10.2 |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | +25.3 ps with scan (hold +9.8 ps) | run 28's placement, `make bank-timing`, ideal clocks |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -33.8 ps with scan (TNS -48.3 ps) for the current RTL on the routed bank's views (run 36); -17.4 ps (TNS -54.1 ps) without the ingress gates' change on the same views, and -13.3 ps (TNS -30.2 ps) for that netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs 36, 34 and 35, current floorplan, ideal clocks, with setup repair in the placement stage |
-| Top global-route overflow | 0 | 1,586 after the tree stage (missed, run 31, most on the clock layers M6 and M7); 447 and 372 for the placed top alone (runs 29 and 30) | runs 31, 29 and 30, register files at the fence's ends; 13,514 with them beside the channel (run 26), 361,184 on the first cross (run 14) |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -33.8 ps with scan (TNS -48.3 ps) for the current RTL on the routed bank's views (run 36); -17.4 ps (TNS -54.1 ps) without the ingress gates' change on the same views, and -13.3 ps (TNS -30.2 ps) for that netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs 36, 34 and 35, current floorplan, ideal clocks, with setup repair in the placement stage; a second placement of the current RTL with blockages at the channel's mouths read -20.4 ps (run 39) |
+| Top global-route overflow | 0 | 1,554 after the tree stage for the current RTL (missed, run 37, most on M6 and M7 at the channel's mouths); 505 for its placed top alone (run 36), 492 with soft blockages over the mouths (run 39) | runs 37, 36 and 39; 1,586 for run 26's RTL (run 31), 13,514 with the register files beside the channel (run 26), 361,184 on the first cross (run 14) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
-| Top starting utilization | 40% (datasheet 10.2, first cross) | 22.6% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 15 |
+| Top starting utilization | 40% (datasheet 10.2, first cross) | 22.5% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 37 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank |
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
-| Setup and hold after routing, all modes | 0 ps | bank: setup -26.8 ps at SS in `func_aged` (missed), hold met in every mode and corner (+3.4 ps at FF); top: setup -728.0 ps at SS and hold -397.0 ps at SS in `func_aged` (missed) | bank sign-off of run 28, top sign-off of run 15 |
-| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 963.3 ps insertion and 337.0 ps skew at SS across both levels, `cfg_clk` 1,462.1 ps at SS (missed) | `scripts/check_clocks.py insertion`, runs 12 and 15 (not measured on run 19's bank, since the routed top is run 15's) |
-| Static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.45%; top 2.18% VDD, 2.32% VSS (missed) | sign-off of runs 28 and 15 |
-| SLVT share of cells | at most 35% | bank 5.2%, top 14.4% routed | `scripts/check_cells.py`, runs 28 and 15 |
-| Hold-buffer area | at most 10% | bank 4.2%, top 0.0% (no hold repair at the top in run 15) | `scripts/check_cells.py`, runs 28 and 15 |
-| Clock nets above the leaf below their layers | 0 | bank 17 of 234, top 42 of 372 (missed) | `scripts/check_clocks.py layers`, runs 28 and 15 |
+| Setup and hold after routing, all modes | 0 ps | bank: setup -26.8 ps at SS in `func_aged` (missed), hold met in every mode and corner (+3.4 ps at FF); top: setup -402.2 ps at SS (1,537 endpoints, in the order unit's pick), outputs -138.1 ps at `cmt_data`, hold -192.3 ps at SS and -136.9 ps at FF in `func_aged` (1,624 endpoints at FF, worst behind `cfg_phase`) (missed) | bank sign-off of run 28, top sign-off of run 37 (timing checks) |
+| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 1,030.0 ps insertion and 563.9 ps skew at SS across both levels (618.6 ps and 338.5 ps at FF), `cfg_clk` 928.1 ps at SS (missed) | `scripts/check_clocks.py insertion`, run 37's top with run 28's bank |
+| Static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.45%; top 2.01% VDD, 1.89% VSS at the order unit's register file (missed) | sign-off of runs 28 and 37 |
+| SLVT share of cells | at most 35% | bank 5.2%, top 16.0% routed | `scripts/check_cells.py`, runs 28 and 37 |
+| Hold-buffer area | at most 10% | bank 4.2%, top 2.1% (4,208 buffers) | `scripts/check_cells.py`, runs 28 and 37 |
+| Clock nets above the leaf below their layers | 0 | bank 17 of 234, top 49 of 391 (missed) | `scripts/check_clocks.py layers`, runs 28 and 37 |
 
 ## Use
 
