@@ -75,4 +75,6 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 37  iwt_top  64      route     -402.2  -165,933   -382  \-       23,465 15,087       ``37-top-current-route.rst``
 38  iwt_bank 64      eco       +7.9    0          +10.1 \-       1,939  \-           ``38-bank-second-eco.rst``
 39  iwt_top  64      placement -20.4   -20        +19.1 492      \-     \-           ``39-top-mouth-blockages.rst``
+40  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``40-bank-new-machine.rst``
+40  iwt_bank 64      route     -26.8   -397.5     +3.4  \-       0      5,736        ``40-bank-new-machine.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

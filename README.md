@@ -27,7 +27,9 @@ specification, the protocol models, the RTL of both levels, the testbench,
 the constraints of all four modes and the flow of both levels exist at full
 size, with scan chains at both levels, clock trees with the SRAM clock pins on
 the register tree, and the project's own checks. Both levels have reached
-GDS: the bank with a whole sign-off run (run 28), the top of the current
+GDS: the bank with a whole sign-off run (run 28, repeated with `--record`
+on a new machine with the same figures and the DRC deck over the whole
+GDS, run 40), the top of the current
 RTL with a sign-off run in groups, DRC left out (run 37), and the misses
 are listed in `signoff/pending`.
 Figures below name the run that gave them, and `runs/runs.rst` lists every
