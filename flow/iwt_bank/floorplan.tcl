@@ -68,7 +68,10 @@ place_at $tags [flush_east $tags] $tags_y R0
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set middle [nearest_track M5 [expr {$die_width / 2}]]
-set corner_margin 2.0
+# The row ends stay clear of the die's corners by a few global-routing
+# cells: in the top, the corners of the banks beside the channel fall in
+# routing cells with no capacity left, and pins there overflow (run 39)
+set corner_margin 8.0
 set clock_margin 1.0
 
 set west_pins {}

@@ -77,6 +77,13 @@ export PLACE_DENSITY = 0.36
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/fence.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/unfence.tcl
 
+# Repair leaves a fifth of the slew and load limits spare, as in the bank.
+# Without it the routed top had 10,837 pins over the 80 ps slew limit at SS
+# (run 37), since detours and extraction add load that the estimate does
+# not see.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

@@ -29,5 +29,6 @@ TOP_TREE_REPAIR_PASSES := 0
 # buffers and -20.8 ns after 28 minutes, with the worst endpoint, the
 # divider's phase register behind the cfg_phase input, unchanged at
 # -178.1 ps throughout. The share counts every instance, so 4% stopped it
-# at 4,208 buffers and -45.6 ns (run 37), short of that knee.
-TOP_HOLD_BUFFER_PERCENT := 4
+# at 4,208 buffers and -45.6 ns (run 37), short of that knee; 5% allows
+# about 5,200 buffers, past it.
+TOP_HOLD_BUFFER_PERCENT := 5
