@@ -17,6 +17,12 @@ TOP_RTL            ?= $(shell python3 -c 'import json; print(*json.load(open("$(
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(TOP_RTL))
 export SYNTH_BLACKBOXES = iwt_bank
 
+# Unpacked arrays become flops element by element before synthesis merges
+# neighbouring words into wide ones. A widened word gives its flops the
+# name of another element (head_node[1][0] for head_node[32][0]), which
+# misleads the register matching of the logic check.
+export SYNTH_CANONICALIZE_TCL = $(TOP_DIR)/canonicalize.tcl
+
 # The order unit and the flip sequencer keep their hierarchy, so that their
 # cells can be fenced. The front end names each module after its instance.
 export SYNTH_KEEP_MODULES = iwt_order$$iwt_top.u_order iwt_flip_seq$$iwt_top.u_flip_seq
@@ -76,13 +82,6 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PLACE_DENSITY = 0.36
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/fence.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/unfence.tcl
-
-# Repair leaves a fifth of the slew and load limits spare, as in the bank.
-# Without it the routed top had 10,837 pins over the 80 ps slew limit at SS
-# (run 37), since detours and extraction add load that the estimate does
-# not see.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 
 # ---------------------------------------------------------------------------
 # Clock tree
