@@ -113,9 +113,12 @@ $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(STAMPS)/bank-grt.sha
 	    INCREMENTAL_ROUTE_ROUNDS=$(BANK_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(BANK_SKIP_ANTENNA_REPAIR) do-5_1_grt
 
 include flow/iwt_bank/detail.mk
-$(eval $(call content_stamp,bank-route,flow/iwt_bank/detail.mk))
+$(eval $(call content_stamp,bank-route,flow/iwt_bank/detail.mk flow/iwt_bank/route_fix.tcl))
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(STAMPS)/bank-route.sha
-	$(BANK_ORFS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BANK_ORFS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) do-5_2_route
+	$(BANK_ORFS) NUM_CORES=$(BANK_ROUTE_FIX_THREADS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
+	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) do-finish

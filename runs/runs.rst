@@ -77,4 +77,13 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 39  iwt_top  64      placement -20.4   -20        +19.1 492      \-     \-           ``39-top-mouth-blockages.rst``
 40  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``40-bank-new-machine.rst``
 40  iwt_bank 64      route     -26.8   -397.5     +3.4  \-       0      5,736        ``40-bank-new-machine.rst``
+41  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``41-bank-corner-pins.rst``
+41  iwt_bank 64      route     -12.6   -111.9     +6.1  \-       3      5,736        ``41-bank-corner-pins.rst``
+42  iwt_top  64      placement -214.2  -3,426     \-    \-       \-     14,714       ``42-top-slew-margins.rst``
+42  iwt_top  64      cts       \-      \-         -195  \-       \-     \-           ``42-top-slew-margins.rst``
+42  iwt_top  64      grt       \-      \-         \-    34,205   \-     \-           ``42-top-slew-margins.rst``
+43  iwt_top  64      placement -9.3    -9         \-    \-       \-     14,358       ``43-top-element-flops.rst``
+43  iwt_top  64      cts       \-      \-         -59   \-       \-     \-           ``43-top-element-flops.rst``
+43  iwt_top  64      grt       -461.0  -155,136   -519  2,476    \-     \-           ``43-top-element-flops.rst``
+43  iwt_top  64      route     -567.3  -227,273   -416  \-       69,520 15,408       ``43-top-element-flops.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

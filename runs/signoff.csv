@@ -9,15 +9,15 @@ iwt_bank,bench_random_writes_per_kcycle,911.3
 iwt_bank,bench_single_queue_writes_per_kcycle,442.5
 iwt_bank,bench_window_end_ns,13190.9
 iwt_bank,bench_window_start_ns,2080.9
-iwt_bank,cell_area_um2,5736.3
+iwt_bank,cell_area_um2,5735.76
 iwt_bank,core_area_um2,15090.3
 iwt_bank,die_area_um2,15625.7
 iwt_bank,excepted_endpoints,0
 iwt_bank,exceptions,1
-iwt_bank,hold_slack_ns,0.003407
+iwt_bank,hold_slack_ns,0.006079
 iwt_bank,period_ns,1.111
-iwt_bank,power_mw,42.877
-iwt_bank,setup_slack_ns,-0.026829
+iwt_bank,power_mw,42.8718
+iwt_bank,setup_slack_ns,-0.011154
 iwt_bank,synth_cells,26084
 iwt_bank,timed_endpoints,52472
-iwt_bank,wire_length_um,436848
+iwt_bank,wire_length_um,426592

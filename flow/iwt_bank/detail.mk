@@ -8,3 +8,8 @@
 # The route stops after six rounds and keeps what remains for the
 # sign-off's drc and routing checks to report.
 BANK_DETAIL_ROUNDS := 6
+
+# The nets in the route's last report are routed again from the routed
+# database. Run 41's route left 16 violations in one spot after its last
+# two rounds, and the reroute of its 14 nets left 3 after 70 minutes.
+BANK_ROUTE_FIX_THREADS := 4
