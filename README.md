@@ -8,14 +8,14 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after routing](runs/pictures/top_run37.png)
+![Top level after routing](runs/pictures/top_run43.png)
 
-The picture shows `iwt_top` of the current RTL routed on its widened cross
-(run 37): the four banks in the quadrants (grey, under the top's M9 supply
-straps), the 150 um spine
-and the 20 um channel filled with the top's cells and fill, and the two
-register files of the order unit at the middle of the spine.
-`runs/pictures/top_run13.png` shows the placement on the first, narrower
+The picture is the flow's own view of `iwt_top` after its first detailed
+route (run 43): the four banks in the quadrants under the top's M9 supply
+straps, the spine across the middle and the channel down it, with the
+router's 69,520 violations drawn as white crosses over the spine and the
+channel. `runs/pictures/top_run37.png` shows run 37's routed top,
+`runs/pictures/top_run13.png` the placement on the first, narrower
 cross, `runs/pictures/top_run36.png` the current RTL's placement, and
 `runs/pictures/bank_run19.png` the routed bank (run 19).
 
@@ -64,23 +64,35 @@ run.
   442.5 writes per kcycle against one write per cycle;
   `tests/test_single_queue.py` holds it to 1000 as an expected failure,
   listed in `signoff/pending` (finding 14, open).
-- Bank (run 28): run 19's flow, with its own M5 straps over each SRAM,
-  20% slew and load margins in repair, a lighter ingress corner and six
-  detailed-route rounds, built again on a new machine. Global routing had
-  no overflow and the detailed router ended with no violation. Its whole
-  sign-off (`signoff run signoff/iwt_bank.toml`) passes every check but
-  two, routing, drc, clocks, LVS, IR (0.45% against 0.5%) and
-  gate-level simulation among them; slack (setup -26.8 ps at SS in
-  `func_aged`, 17 endpoints; hold met, +3.4 ps at FF) and electrical (138
-  slew pins at SS) stay open, since no repair runs after detailed
-  routing. The ECO stage on the routed bank (`make bank-eco`) in its
-  full mode, which routes every signal net again, took run 28's bank to
-  setup -7.7 ps (15 endpoints) and 17 slew pins, all on clock leaf
-  buffers, at sign-off, but left one M3 spacing marker at the router
-  (run 32). It is not yet the bank that the top and the views take. A
-  second ECO round on it in the incremental mode, to route that marker's
-  net again, left 1,939 violations (run 38) and was taken out again.
-- Top: run 37 took the current RTL from run 36's placement through the
+- Bank (run 41): run 28's flow with its two port rows kept 8 um clear of
+  the die's corners, and a scripted reroute of the nets that the detailed
+  router leaves in violation (`flow/iwt_bank/route_fix.tcl`), which took
+  the route's last 16 violations at one spot to none at sign-off. Global
+  routing had no overflow. Its whole sign-off (`signoff run
+  signoff/iwt_bank.toml --record`) passes every check but two, routing,
+  drc, clocks, LVS, IR and gate-level simulation among them; slack (setup
+  -11.2 ps at SS in `func_aged`, 19 endpoints, from `rst_n` into the
+  return gate's enable; hold met, +6.1 ps) and electrical (123 slew pins
+  at SS) stay open, since no repair runs after detailed routing. Run 28's
+  bank, with its pins 2 um from the corners, had read -26.8 ps and 138
+  slew pins. The ECO stage on the routed bank (`make bank-eco`) in its
+  full mode took run 28's bank to setup -7.7 ps and 17 slew pins but left
+  one router marker (run 32), and an incremental round on it left 1,939
+  (run 38), so the product bank is the flow's own route.
+- Top: run 43 took the current RTL, synthesized with the order unit's
+  arrays mapped to flops element by element, from placement (-9.3 ps) on
+  the bank's tree-stage views through the tree, global routing (2,476
+  overflows), the detailed router's first route (69,520 violations, no
+  repair round, to fit a whole sign-off run into the working session) and
+  GDS with run 41's bank. The same flow with 20% slew and load margins in
+  the placement's repair (run 42) put in 8,400 more buffers, placed at
+  -214.2 ps and left 34,205 overflows, and the margins were taken out
+  again. The clock path of run 42's tree shows where `clk`'s insertion
+  delay comes from: about 195 ps of buffers on the port's net from the
+  die's south edge to the root, 297 ps of delay buffers that match the
+  top's registers to the banks' internal latency (329 to 369 ps at SS),
+  and 380 ps in the register tree.
+  Run 37 took the current RTL from run 36's placement through the
   tree stage, global and detailed routing and GDS, as a first full pass
   (run 37): one detailed repair round left 23,465 routing violations on
   a global route with 1,554 overflows, and sign-off reads setup -402.2 ps
@@ -126,9 +138,13 @@ run.
   signoff/iwt_top.toml --only GROUP`), so it is no whole run: the
   function, logic, layout, project and timing checks and LVS finished,
   and DRC was stopped at landing after 105 of its 224 windows, with no
-  result. Gate-level simulation passes 24 of 24 runs; the logic check
-  against the RTL fails on register correspondence in the order unit
-  (outputs all proved equal), not yet traced. The own
+  result. Gate-level simulation passes 24 of 24 runs. The logic check
+  against the RTL failed on register correspondence in the order unit:
+  synthesis widened the unit's arrays into memories of wide words and
+  named their flops after the words, so the flop of `head_node[32][0]`
+  was called `head_node[1][0]` (run 43). Top synthesis now maps those
+  arrays to flops element by element, and on run 43's placement the
+  check pairs every register of the order unit. The own
   checks on run 37 with run 28's bank: the eight scan chains shift
   through both levels, SLVT 16.0% and hold buffers 2.1% pass, and flat
   timing (setup -402.2 ps, hold -201.7 ps in `func_aged` at SS), clock
