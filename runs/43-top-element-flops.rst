@@ -97,3 +97,81 @@ sign-off run fit the working session. It left 69,520 violations, which
 and the channel (the flow's own picture of the final database). The
 flow's final report, with both corners loaded, reads setup -567.3 ps
 (TNS -227.3 ns) and hold -415.7 ps.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/iwt_top.toml --record -j 10`` (signoff 1.6d) was the
+top's first whole run. It took 58 minutes beside the bank's own run and
+ended ``SIGNOFF FAIL``: 18 checks passed, and the record check wrote 23
+figures to ``runs/signoff.csv``. It failed on macros and drc, whose rows
+were not yet in ``signoff/pending``, and on the stale record row, which
+this run resolved.
+
+.. code-block:: text
+
+   FAIL  macros       10 of 11 items passed, 848 s
+   OPEN  slack        50 of 72 items passed, 1103 s
+   OPEN  rtl          4 of 6 items passed, 1930 s
+   FAIL  drc          3 of 26 items passed, 2510 s
+   OPEN  routing      4 of 44 items passed, 3410 s
+   SIGNOFF FAIL iwt_top (not signed off): 18 passed; failed: macros, drc, record;
+   open: equiv, rtl, routing, ir, lvs, slack, clocks, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults
+
+============ ======== ========================================================
+Check        Result   Run 43
+============ ======== ========================================================
+slack        open     setup -567.3 ps in ``func_aged`` at SS (1,407 of 31,677
+                      endpoints), from the link file ``u_links_low`` into
+                      ``succ_ready``; outputs -192.7 ps at ``cmt_data``; hold
+                      -194.2 ps at SS, ``cmt_ready`` into
+                      ``u_commit.read_slot``
+electrical   open     slew over 80 ps at 11,091 pins at SS, worst 1.119 ns at
+                      ``scan_out[6]``
+clocks       open     clock slew 411.4 ps at ``scan_lockup_6_288/CLK``; port
+                      skew 162.3 ps against 55.6 ps at ``u_commit.read_slot``
+routing      open     40 of 44 rule items, 69,214 markers, 14,630 shorts; no
+                      net open
+drc          fail     23 of 26 rule items, 6,645 markers in 224 of 1,120
+                      windows
+lvs          open     4,495 shorts, ``VDD`` to ``VSS`` among them
+ir           open     1.75% on ``VDD`` and 2.14% on ``VSS`` against 1.5%, at
+                      ``u_order/u_links_high``
+rtl          open     every order-unit register paired; 32 bank scan inputs
+                      differ and 495 ingress registers behind them undecided
+equiv        open     the same 32 bank scan inputs
+macros       fail     the layout's bank LEF is the tree-stage one
+levels       open     no run of the bank read as judging its GDS, cause not
+                      traced
+gatesim      pass     24 of 24 gate-level runs
+mutants      pass     2 of 2 items
+============ ======== ========================================================
+
+Own checks
+----------
+
+The project's checks ran on the routed top with run 41's routed bank
+(``make check-flat-timing check-clock-insertion CHECK_JOBS=3``, ``make
+check-cells check-clock-layers LEVEL=top``). Each failed but the SLVT
+share and the hold-buffer area.
+
+====================== ================================================ ======
+Figure                 Run 43                                           Result
+====================== ================================================ ======
+flat timing, aged      setup -567.3 ps, hold -210.4 ps (``func_aged``,  fail
+                       SS); every mode misses hold; the four
+                       ``cfg_wstrb`` input nets have no parasitics
+clk insertion, skew    1,127.9 ps and 660.5 ps at SS (673.6 ps and      fail
+                       396.0 ps at FF)
+cfg_clk insertion      1,106.5 ps at SS, skew 135.4 ps                  fail
+clock layers           30 nets above the leaf level below M6 and M7,    fail
+                       worst ``clknet_leaf_1_clk`` with 255.1 um
+SLVT share             15.4% (16,429 of 106,667 cells)                  pass
+hold buffers           2.6% (5,378 cells, 392.1 of 15,226.5 um2)        pass
+starting utilization   22.8% against 40%                                fail
+====================== ================================================ ======
+
+The flat timing check also finds the four ``cfg_wstrb`` input nets
+without parasitics in the top's SPEF and fails every mode on that ground
+as well as on slack. Why those nets have no parasitics was not traced.

@@ -27,11 +27,11 @@ specification, the protocol models, the RTL of both levels, the testbench,
 the constraints of all four modes and the flow of both levels exist at full
 size, with scan chains at both levels, clock trees with the SRAM clock pins on
 the register tree, and the project's own checks. Both levels have reached
-GDS: the bank with a whole sign-off run (run 28, repeated with `--record`
-on a new machine with the same figures and the DRC deck over the whole
-GDS, run 40), the top of the current
-RTL with a sign-off run in groups, DRC left out (run 37), and the misses
-are listed in `signoff/pending`.
+GDS with a whole sign-off run each. The bank's (run 41, with `--record`)
+ends OPEN with only slack and electrical open. The top's (run 43, with
+`--record`, on the detailed router's first route without a repair round)
+ends FAIL, on drc and on the bank LEF that the top was built with, and
+its other misses are listed in `signoff/pending`.
 Figures below name the run that gave them, and `runs/runs.rst` lists every
 run.
 
@@ -193,22 +193,22 @@ section Targets, and the figures from the runs named in the last column
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
 | Single-queue device-bias rate | 1000 writes per kcycle (review finding 14) | 442.5 (missed) | bench `test=workload`, `tests/test_single_queue.py` |
 | Bank cells at synthesis | about 26,000 | 26,084 | sign-off size check, run 28, current RTL |
-| Top cells at synthesis | about 18,000 | 55,044 (missed; 50,289 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check on the synthesis of run 34, current RTL; datasheet section 10.2 |
-| Bank placed setup slack, SS `func_aged` | -55 ps or better | +25.3 ps with scan (hold +9.8 ps) | run 28's placement, `make bank-timing`, ideal clocks |
+| Top cells at synthesis | about 18,000 | 56,673 (missed; 51,572 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check, run 43, current RTL with the arrays mapped to flops by element (50,289 logic cells before, run 34) |
+| Bank placed setup slack, SS `func_aged` | -55 ps or better | +25.3 ps with scan (hold +9.8 ps) | run 28's placement, `make bank-timing`, ideal clocks; run 41's placement with the pins off the corners was not timed on its own |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -33.8 ps with scan (TNS -48.3 ps) for the current RTL on the routed bank's views (run 36); -17.4 ps (TNS -54.1 ps) without the ingress gates' change on the same views, and -13.3 ps (TNS -30.2 ps) for that netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs 36, 34 and 35, current floorplan, ideal clocks, with setup repair in the placement stage; a second placement of the current RTL with blockages at the channel's mouths read -20.4 ps (run 39) |
-| Top global-route overflow | 0 | 1,554 after the tree stage for the current RTL (missed, run 37, most on M6 and M7 at the channel's mouths); 505 for its placed top alone (run 36), 492 with soft blockages over the mouths (run 39) | runs 37, 36 and 39; 1,586 for run 26's RTL (run 31), 13,514 with the register files beside the channel (run 26), 361,184 on the first cross (run 14) |
+| Top global-route overflow | 0 | 2,476 after the tree stage for the current RTL (missed, run 43); 34,205 with 20% slew margins in placement (run 42); 1,554 (run 37) | runs 43, 42 and 37; 505 for run 36's placed top alone, 492 with soft blockages over the mouths (run 39) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
-| Top starting utilization | 40% (datasheet 10.2, first cross) | 22.5% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 37 |
+| Top starting utilization | 40% (datasheet 10.2, first cross) | 22.8% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 43 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank |
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
-| Setup and hold after routing, all modes | 0 ps | bank: setup -26.8 ps at SS in `func_aged` (missed), hold met in every mode and corner (+3.4 ps at FF); top: setup -402.2 ps at SS (1,537 endpoints, in the order unit's pick), outputs -138.1 ps at `cmt_data`, hold -192.3 ps at SS and -136.9 ps at FF in `func_aged` (1,624 endpoints at FF, worst behind `cfg_phase`) (missed) | bank sign-off of run 28, top sign-off of run 37 (timing checks) |
-| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 1,030.0 ps insertion and 563.9 ps skew at SS across both levels (618.6 ps and 338.5 ps at FF), `cfg_clk` 928.1 ps at SS (missed) | `scripts/check_clocks.py insertion`, run 37's top with run 28's bank |
-| Static IR drop | 2% (0.5% bank, 1.5% top) | bank 0.45%; top 2.01% VDD, 1.89% VSS at the order unit's register file (missed) | sign-off of runs 28 and 37 |
-| SLVT share of cells | at most 35% | bank 5.2%, top 16.0% routed | `scripts/check_cells.py`, runs 28 and 37 |
-| Hold-buffer area | at most 10% | bank 4.2%, top 2.1% (4,208 buffers) | `scripts/check_cells.py`, runs 28 and 37 |
-| Clock nets above the leaf below their layers | 0 | bank 17 of 234, top 49 of 391 (missed) | `scripts/check_clocks.py layers`, runs 28 and 37 |
+| Setup and hold after routing, all modes | 0 ps | bank: setup -11.2 ps at SS in `func_aged` (19 endpoints, missed), hold met in every mode and corner (+6.1 ps); top: setup -567.3 ps at SS (1,407 endpoints, from the link file into `succ_ready`), outputs -192.7 ps at `cmt_data`, hold -194.2 ps at SS in `func_aged` (missed) | bank sign-off of run 41, whole top sign-off of run 43 |
+| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 1,127.9 ps insertion and 660.5 ps skew at SS across both levels (673.6 ps and 396.0 ps at FF), `cfg_clk` 1,106.5 ps at SS (missed) | `scripts/check_clocks.py insertion`, run 43's top with run 41's bank |
+| Static IR drop | 2% (0.5% bank, 1.5% top) | bank passes; top 1.75% VDD, 2.14% VSS at the order unit's register file (missed) | sign-off ir, runs 41 and 43 |
+| SLVT share of cells | at most 35% | bank 4.8%, top 15.4% routed | `scripts/check_cells.py`, runs 41 and 43 |
+| Hold-buffer area | at most 10% | bank 5.1%, top 2.6% (5,378 buffers) | `scripts/check_cells.py`, runs 41 and 43 |
+| Clock nets above the leaf below their layers | 0 | bank 16 of 215, top 30 of 398 (missed) | `scripts/check_clocks.py layers`, runs 41 and 43 |
 
 ## Use
 
