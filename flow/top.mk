@@ -137,7 +137,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
 include flow/iwt_top/detail.mk
 $(eval $(call content_stamp,top-route,flow/iwt_top/detail.mk flow/iwt_top/route.mk))
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_DETAIL_THREADS) DETAILED_ROUTE_END_ITERATION=$(TOP_DETAIL_ROUNDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/iwt_top/final_report.tcl
 	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/iwt_top/final_report.tcl do-finish

@@ -85,8 +85,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Banks
 # ---------------------------------------------------------------------------
 
-# The bank brings its supply on M6 straps, and the M7 straps above land on them
-define_pdn_grid -name bank -macro -cells iwt_bank -voltage_domains CORE -orient {R0 MX}
+# The bank brings its supply on M6 straps, and the M7 straps above land on them.
+# The routed bank's LEF obstructs M1 to M6 to within 0.5 um of its outline,
+# and the east banks stand against the core's edge, so without a halo the
+# core grid finds a sliver there too narrow for an M6 strap pair and stops
+# (PDN-0179, run 44). The halo keeps the core grid out of that band; the
+# M7 to M9 straps over the banks are unchanged by it.
+define_pdn_grid -name bank -macro -cells iwt_bank -voltage_domains CORE -orient {R0 MX} \
+    -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 # ---------------------------------------------------------------------------
