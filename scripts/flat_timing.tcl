@@ -25,20 +25,35 @@ foreach bank $banks {
 }
 puts "flat: banks [llength $banks]"
 
-# Output pins left open have no net and so no parasitics, so only drivers
-# whose net reaches a load count as unannotated.
+# Output pins left open have no net and so no parasitics, and an input port
+# that no cell reads (the configuration port's write strobes) has no wire
+# and so no parasitics either. Only a driver, cell pin or input port, whose
+# net reaches a cell input or an output port counts as unannotated.
+proc net_has_load {net} {
+    return [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                  || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+}
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
-    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
-    if {[llength $pin] != 1} {
+    set pattern [string map {[ \[ ] \]} $name]
+    set pin [get_pins -quiet $pattern]
+    set port [get_ports -quiet $pattern]
+    if {[llength $pin] == 1} {
+        set net [$pin net]
+    } elseif {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+        # A port's net carries the port's name in the flat netlist
+        set net [get_nets -quiet $pattern]
+        if {[llength $net] != 1} {
+            set net NULL
+        }
+    } else {
         lappend unannotated $name
         continue
     }
-    set net [$pin net]
-    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    if {$net ne "NULL" && [net_has_load $net]} {
         lappend unannotated $name
     }
 }

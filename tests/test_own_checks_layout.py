@@ -31,8 +31,8 @@ def run(*args):
     return subprocess.run([sys.executable, *map(str, args)], cwd=ROOT, capture_output=True, text=True, timeout=300)
 
 
-def small_design(bank_spef, out, *extra):
-    return ["--top", FLAT / "iwt_top.v", FLAT / "iwt_top.spef", "--bank", FLAT / "iwt_bank.v", FLAT / bank_spef,
+def small_design(bank_spef, out, *extra, top="iwt_top.v", top_spef="iwt_top.spef"):
+    return ["--top", FLAT / top, FLAT / top_spef, "--bank", FLAT / "iwt_bank.v", FLAT / bank_spef,
             "--sdc", FLAT / "iwt_top.sdc", "--banks", "2", "--libs-slow", *SMALL_LIBS["slow"],
             "--libs-fast", *SMALL_LIBS["fast"], "--out", out, *extra]
 
@@ -80,6 +80,22 @@ def test_flat_timing_fails_on_spef_of_other_design(tmp_path):
     assert done.returncode == 1, output(done)
     assert "SPEF lines match nothing" in done.stdout
     assert "driven nets without parasitics" in done.stdout
+
+
+def test_flat_timing_passes_unread_input(tmp_path):
+    # An input port that no cell reads has no wire and no parasitics
+    done = run("scripts/flat_timing.py", *small_design("iwt_bank.spef", tmp_path, "--modes", "func", "--corners", "slow",
+                                                       top="iwt_top_unread.v"))
+    assert done.returncode == 0, output(done)
+    assert "1 passed, 0 failed" in done.stdout
+    assert "flat: unannotated 0" in (tmp_path / "flat_func_slow.log").read_text()
+
+
+def test_flat_timing_fails_on_read_input_without_parasitics(tmp_path):
+    done = run("scripts/flat_timing.py", *small_design("iwt_bank.spef", tmp_path, "--modes", "func", "--corners", "slow",
+                                                       top_spef="iwt_top_no_din.spef"))
+    assert done.returncode == 1, output(done)
+    assert "1 driven nets without parasitics, e.g. din" in done.stdout
 
 
 def test_flat_timing_fails_on_missing_bank_copy(tmp_path):
