@@ -92,7 +92,15 @@ only because its pending row from run 43 had nothing left to cover:
          fail pending/*: nothing fails under the pending row iwt_top:macros: remove the row
 
 The row was removed and the other top rows rewritten from this run, and
-the whole run was made again (see the verdict below).
+the whole run was made again with the same command (50 minutes). Every
+figure came out the same, the record check wrote the same 23 figures,
+and the run ended as the top's first ``SIGNOFF OPEN``:
+
+.. code-block:: text
+
+   PASS  macros       11 of 11 items passed, 580 s
+   SIGNOFF OPEN iwt_top (not signed off): 19 passed; open: equiv, rtl, routing, ir, drc, lvs,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 ============ ======== =========================================================
 Check        Result   Run 44
@@ -137,15 +145,19 @@ the banks was not traced.
 Own checks
 ----------
 
-``make check-flat-timing check-clock-insertion CHECK_JOBS=2`` and ``make
-check-cells check-clock-layers LEVEL=top`` ran on the routed top with run
-41's bank.
+``make check-flat-timing CHECK_JOBS=2``, ``make check-clock-insertion
+CHECK_JOBS=3`` and ``make check-cells check-clock-layers LEVEL=top`` ran
+on the routed top with run 41's bank.
 
 ====================== ================================================ ======
 Figure                 Run 44                                           Result
 ====================== ================================================ ======
 flat timing, aged      setup -560.5 ps, hold -218.4 ps (``func_aged``,  fail
                        SS); every mode misses hold
+clk insertion, skew    1,138.3 ps and 669.7 ps at SS (694.0 ps and      fail
+                       424.7 ps at FF), earliest ``scan_lockup_7_322``,
+                       latest ``scan_lockup_4_200``
+cfg_clk insertion      941.7 ps at SS, skew 122.9 ps                    fail
 SLVT share             15.3% (16,343 of 106,758 cells)                  pass
 hold buffers           2.6% (5,384 cells, 392.6 of 15,235.3 um2)        pass
 starting utilization   22.8% against 40%                                fail

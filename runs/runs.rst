@@ -86,4 +86,8 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 43  iwt_top  64      cts       \-      \-         -59   \-       \-     \-           ``43-top-element-flops.rst``
 43  iwt_top  64      grt       -461.0  -155,136   -519  2,476    \-     \-           ``43-top-element-flops.rst``
 43  iwt_top  64      route     -567.3  -227,273   -416  \-       69,520 15,408       ``43-top-element-flops.rst``
+44  iwt_top  64      placement -51.4   -61        \-    \-       \-     14,373       ``44-top-routed-views.rst``
+44  iwt_top  64      cts       \-      \-         -58   \-       \-     15,024       ``44-top-routed-views.rst``
+44  iwt_top  64      grt       -485.7  -204,124   -305  2,517    \-     \-           ``44-top-routed-views.rst``
+44  iwt_top  64      route     -560.5  -269,075   -336  \-       22,841 15,417       ``44-top-routed-views.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

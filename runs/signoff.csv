@@ -31,16 +31,16 @@ iwt_top,bench_random_writes_per_kcycle,911.3
 iwt_top,bench_single_queue_writes_per_kcycle,442.5
 iwt_top,bench_window_end_ns,13190.9
 iwt_top,bench_window_start_ns,2080.9
-iwt_top,cell_area_um2,15226.5
+iwt_top,cell_area_um2,15235.3
 iwt_top,core_area_um2,108403
 iwt_top,die_area_um2,109856
 iwt_top,excepted_endpoints,0
 iwt_top,exceptions,1
-iwt_top,hold_slack_ns,-0.221749
+iwt_top,hold_slack_ns,-0.216489
 iwt_top,host_bias_efficiency,1
 iwt_top,period_ns,1.111
-iwt_top,power_mw,69.5371
-iwt_top,setup_slack_ns,-0.567309
+iwt_top,power_mw,240.937
+iwt_top,setup_slack_ns,-0.560464
 iwt_top,synth_cells,56673
 iwt_top,timed_endpoints,129636
-iwt_top,wire_length_um,1.82397e+06
+iwt_top,wire_length_um,1.81692e+06

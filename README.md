@@ -8,13 +8,15 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after routing](runs/pictures/top_run43.png)
+![Top level after routing](runs/pictures/top_run44.png)
 
-The picture is the flow's own view of `iwt_top` after its first detailed
-route (run 43): the four banks in the quadrants under the top's M9 supply
-straps, the spine across the middle and the channel down it, with the
-router's 69,520 violations drawn as white crosses over the spine and the
-channel. `runs/pictures/top_run37.png` shows run 37's routed top,
+The picture is the flow's own view of `iwt_top` after detailed routing
+with two repair rounds (run 44): the four banks in the quadrants under the
+top's M9 supply straps, the spine across the middle and the channel down
+it, with the router's 22,841 remaining violations drawn as white crosses
+over the order unit's fence in the middle of the spine.
+`runs/pictures/top_run43.png` shows run 43's first route (69,520
+violations), `runs/pictures/top_run37.png` run 37's routed top,
 `runs/pictures/top_run13.png` the placement on the first, narrower
 cross, `runs/pictures/top_run36.png` the current RTL's placement, and
 `runs/pictures/bank_run19.png` the routed bank (run 19).
@@ -28,10 +30,11 @@ the constraints of all four modes and the flow of both levels exist at full
 size, with scan chains at both levels, clock trees with the SRAM clock pins on
 the register tree, and the project's own checks. Both levels have reached
 GDS with a whole sign-off run each. The bank's (run 41, with `--record`)
-ends OPEN with only slack and electrical open. The top's (run 43, with
-`--record`, on the detailed router's first route without a repair round)
-ends FAIL, on drc and on the bank LEF that the top was built with, and
-its other misses are listed in `signoff/pending`.
+ends OPEN with only slack and electrical open. The top's (run 44, with
+`--record`, built on the routed bank's views, with two repair rounds of
+the detailed router) ends OPEN: it passes 19 checks, the macros check
+that run 43 failed among them, and every miss is listed in
+`signoff/pending`.
 Figures below name the run that gave them, and `runs/runs.rst` lists every
 run.
 
@@ -79,7 +82,24 @@ run.
   full mode took run 28's bank to setup -7.7 ps and 17 slew pins but left
   one router marker (run 32), and an incremental round on it left 1,939
   (run 38), so the product bank is the flow's own route.
-- Top: run 43 took the current RTL, synthesized with the order unit's
+- Top: run 44 built the top again from synthesis on the routed bank's
+  views. On them the power grid first stopped (PDN-0179), since the
+  routed bank's LEF obstructs M1 to M6 to within 0.5 um of its outline,
+  and the east banks stand against the core's edge; the bank's macro
+  grid now keeps a 1.08 um halo. Placed at -51.4 ps, 2,517 global-route
+  overflows, and the detailed router's two repair rounds took 66,666
+  violations to 22,841, all over the order unit's fence (69 min on ten
+  threads). The whole sign-off (`signoff run signoff/iwt_top.toml
+  --record`) ends OPEN with 19 checks passed, macros among them, and reads setup -560.5
+  ps and hold -213.2 ps at SS in `func_aged`, 26,540 routing markers,
+  4,583 drc markers in its 224 windows (1,755 of them M4 width markers
+  inside the banks' outlines, not traced), 1,547 LVS shorts, and a drop
+  of 2.15% and 2.29% that now peaks inside the banks, since each bank
+  counts with the power of its own run. Its levels check reads the
+  bank's OPEN run. The own flat-timing check took the four unread
+  `cfg_wstrb` inputs for nets without parasitics; it now counts an input
+  port only when a cell reads it, and fails on slack alone.
+  Run 43 took the current RTL, synthesized with the order unit's
   arrays mapped to flops element by element, from placement (-9.3 ps) on
   the bank's tree-stage views through the tree, global routing (2,476
   overflows), the detailed router's first route (69,520 violations, no
@@ -196,19 +216,19 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | about 18,000 | 56,673 (missed; 51,572 logic cells, buffers and ties aside, within sign-off's 54,000) | sign-off size check, run 43, current RTL with the arrays mapped to flops by element (50,289 logic cells before, run 34) |
 | Bank placed setup slack, SS `func_aged` | -55 ps or better | +25.3 ps with scan (hold +9.8 ps) | run 28's placement, `make bank-timing`, ideal clocks; run 41's placement with the pins off the corners was not timed on its own |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -33.8 ps with scan (TNS -48.3 ps) for the current RTL on the routed bank's views (run 36); -17.4 ps (TNS -54.1 ps) without the ingress gates' change on the same views, and -13.3 ps (TNS -30.2 ps) for that netlist on the tree-stage views; run 26's RTL placed at -144.2 and -205.5 ps (runs 29 and 30) | runs 36, 34 and 35, current floorplan, ideal clocks, with setup repair in the placement stage; a second placement of the current RTL with blockages at the channel's mouths read -20.4 ps (run 39) |
-| Top global-route overflow | 0 | 2,476 after the tree stage for the current RTL (missed, run 43); 34,205 with 20% slew margins in placement (run 42); 1,554 (run 37) | runs 43, 42 and 37; 505 for run 36's placed top alone, 492 with soft blockages over the mouths (run 39) |
+| Top global-route overflow | 0 | 2,517 after the tree stage on the routed bank's views (missed, run 44); 2,476 on the tree-stage views (run 43); 34,205 with 20% slew margins in placement (run 42); 1,554 (run 37) | runs 44, 43, 42 and 37; 505 for run 36's placed top alone, 492 with soft blockages over the mouths (run 39) |
 | Bank starting utilization | 56% | 55.7% (scan flops counted) | `scripts/check_cells.py`, run 28 |
-| Top starting utilization | 40% (datasheet 10.2, first cross) | 22.8% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, run 43 |
+| Top starting utilization | 40% (datasheet 10.2, first cross) | 22.8% (missed; the widened cross has no derived target yet) | `scripts/check_cells.py`, runs 43 and 44 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank |
 | Line and branch coverage, both levels | 90%, 90% | pass at both levels | signoff coverage, in CI |
 | No unknown control output after reset | none | none | `scripts/fourstate.py` |
-| Setup and hold after routing, all modes | 0 ps | bank: setup -11.2 ps at SS in `func_aged` (19 endpoints, missed), hold met in every mode and corner (+6.1 ps); top: setup -567.3 ps at SS (1,407 endpoints, from the link file into `succ_ready`), outputs -192.7 ps at `cmt_data`, hold -194.2 ps at SS in `func_aged` (missed) | bank sign-off of run 41, whole top sign-off of run 43 |
-| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 1,127.9 ps insertion and 660.5 ps skew at SS across both levels (673.6 ps and 396.0 ps at FF), `cfg_clk` 1,106.5 ps at SS (missed) | `scripts/check_clocks.py insertion`, run 43's top with run 41's bank |
-| Static IR drop | 2% (0.5% bank, 1.5% top) | bank passes; top 1.75% VDD, 2.14% VSS at the order unit's register file (missed) | sign-off ir, runs 41 and 43 |
-| SLVT share of cells | at most 35% | bank 4.8%, top 15.4% routed | `scripts/check_cells.py`, runs 41 and 43 |
-| Hold-buffer area | at most 10% | bank 5.1%, top 2.6% (5,378 buffers) | `scripts/check_cells.py`, runs 41 and 43 |
-| Clock nets above the leaf below their layers | 0 | bank 16 of 215, top 30 of 398 (missed) | `scripts/check_clocks.py layers`, runs 41 and 43 |
+| Setup and hold after routing, all modes | 0 ps | bank: setup -11.2 ps at SS in `func_aged` (19 endpoints, missed), hold met in every mode and corner (+6.1 ps); top: setup -560.5 ps at SS (1,482 endpoints, from the link file into `succ_ready`), outputs -231.4 ps at `cmt_be`, hold -213.2 ps at SS in `func_aged` (missed) | bank sign-off of run 41, whole top sign-off of run 44 |
+| Clock skew, insertion delay | 100 ps, 595 ps and 710 ps | `clk` 1,138.3 ps insertion and 669.7 ps skew at SS across both levels (694.0 ps and 424.7 ps at FF), both extremes at scan lockup latches; `cfg_clk` 941.7 ps at SS, skew 122.9 ps (missed) | `scripts/check_clocks.py insertion`, run 44's top with run 41's bank (run 43: 1,127.9 ps and 660.5 ps, `cfg_clk` 1,106.5 ps) |
+| Static IR drop | 2% (0.5% bank, 1.5% top) | bank passes; top 2.15% VDD at `u_bank1`, 2.29% VSS at `u_bank2`, with each bank at the power of its own run (missed; run 43, which counted the banks' Liberty power only, read 1.75% and 2.14%) | sign-off ir, runs 41 and 44 |
+| SLVT share of cells | at most 35% | bank 4.8%, top 15.3% routed | `scripts/check_cells.py`, runs 41 and 44 |
+| Hold-buffer area | at most 10% | bank 5.1%, top 2.6% (5,384 buffers) | `scripts/check_cells.py`, runs 41 and 44 |
+| Clock nets above the leaf below their layers | 0 | bank 16 of 215, top 29 of 392 (missed) | `scripts/check_clocks.py layers`, runs 41 and 44 |
 
 ## Use
 
