@@ -29,6 +29,7 @@ module iwt_tb;
   localparam int D2H_CREDITS      = 6;
   localparam int LATENCY_LIMIT    = 14;
   localparam int LATENCY_DEVICE   = 13;
+  localparam int LATENCY_SNOOP    = 13;
   localparam int SWEEP_CYCLES_MIN = 250;
 
   // A ready head's wait beside another queue's stream, from the edge that
@@ -578,6 +579,16 @@ module iwt_tb;
   longint snoop_request_total   = 0;
   int     stray_ids [$];
 
+  // Responses set for a cycle. Each answers its id if the request left in an
+  // earlier cycle and is a stray otherwise.
+  int     timed_ids    [$];
+  longint timed_cycles [$];
+
+  // Last stray of each id, and requests that left in the cycle of one. Either
+  // response may end such a request, so it may commit after the stray.
+  longint stray_cycle  [256];
+  bit     snoop_loose  [256];
+
   logic [39:0] request_log_addr  [$];
   int          request_log_id    [$];
   longint      request_log_cycle [$];
@@ -600,17 +611,22 @@ module iwt_tb;
     int id = record_snoop_id[slot];
     if (id < 0 || snoop_request_cycle[id] != record_snoop_at[slot])
       return;
-    if (snoop_waiting[id] || snoop_answer_cycle[id] >= cycle)
+    if ((snoop_waiting[id] && !snoop_loose[id]) || snoop_answer_cycle[id] >= cycle)
       fail($sformatf("write tag %h to line %h committed while its snoop request id %h of cycle %0d was outstanding",
                      record_tag[slot], record_addr[slot], id, record_snoop_at[slot]));
   endfunction
 
   function automatic void clear_responder();
-    for (int id = 0; id < 256; id++)
+    for (int id = 0; id < 256; id++) begin
       snoop_waiting[id] = 1'b0;
+      snoop_loose[id]   = 1'b0;
+      stray_cycle[id]   = -1;
+    end
     slice_snoop_credits = 0;
     credit_backlog      = snoop_initial_credits;
     stray_ids.delete();
+    timed_ids.delete();
+    timed_cycles.delete();
   endfunction
 
   // =========================================================================
@@ -774,7 +790,11 @@ module iwt_tb;
         fail($sformatf("snoop request id %h line %h without a credit", snp_req_id, snp_req_addr));
       else
         slice_snoop_credits--;
-      if (snoop_waiting[id])
+      // A loose request is ended by the stray of its own cycle if the slice
+      // reuses its id, and that stray is then no error.
+      if (snoop_waiting[id] && snoop_loose[id])
+        expected_err_snoop--;
+      else if (snoop_waiting[id])
         fail($sformatf("second snoop request with id %h while one is outstanding", snp_req_id));
       if (!line_may_snoop(snp_req_addr))
         fail($sformatf("snoop request id %h for line %h, which has no outstanding host-bias write",
@@ -783,6 +803,12 @@ module iwt_tb;
       snoop_addr[id]          = snp_req_addr;
       snoop_request_cycle[id] = cycle;
       snoop_due[id]           = snoop_hold ? HELD : cycle + $urandom_range(snoop_delay_max, snoop_delay_min);
+      snoop_loose[id]         = (stray_cycle[id] == cycle);
+      if (snoop_loose[id]) begin
+        pool_addr.push_back(snp_req_addr);
+        pool_request.push_back(cycle);
+        pool_response.push_back(cycle);
+      end
       request_log_addr.push_back(snp_req_addr);
       request_log_id.push_back(id);
       request_log_cycle.push_back(cycle);
@@ -882,27 +908,47 @@ module iwt_tb;
       credit_backlog--;
     end
 
-    // Stray responses first
+    // Timed responses, then strays
+    if (timed_ids.size() > 0 && timed_cycles[0] <= cycle + 1) begin
+      if (timed_cycles[0] < cycle + 1)
+        fail($sformatf("bench: response id %h set for cycle %0d is late", timed_ids[0], timed_cycles[0]));
+      void'(timed_cycles.pop_front());
+      if (snoop_waiting[timed_ids[0]])
+        answer_snoop(timed_ids.pop_front());
+      else
+        send_stray(timed_ids.pop_front());
+      return;
+    end
     if (stray_ids.size() > 0) begin
       if (snoop_waiting[stray_ids[0]])
         fail($sformatf("bench: stray id %h is outstanding", stray_ids[0]));
-      next_snp_rsp_valid = 1'b1;
-      next_snp_rsp_id    = 8'(stray_ids.pop_front());
-      expected_err_snoop++;
+      send_stray(stray_ids.pop_front());
       return;
     end
 
     for (int id = 0; id < 256; id++)
       if (snoop_waiting[id] && snoop_due[id] <= cycle + 1 && (best < 0 || snoop_due[id] < snoop_due[best]))
         best = id;
-    if (best < 0)
-      return;
-    next_snp_rsp_valid       = 1'b1;
-    next_snp_rsp_id          = 8'(best);
-    snoop_waiting[best]      = 1'b0;
-    snoop_answer_cycle[best] = cycle + 1;
-    pool_addr.push_back(snoop_addr[best]);
-    pool_request.push_back(snoop_request_cycle[best]);
+    if (best >= 0)
+      answer_snoop(best);
+  endfunction
+
+  // Counted as a stray even if a request with its id leaves in its cycle
+  function automatic void send_stray(int id);
+    next_snp_rsp_valid = 1'b1;
+    next_snp_rsp_id    = 8'(id);
+    stray_cycle[id]    = cycle + 1;
+    expected_err_snoop++;
+  endfunction
+
+  function automatic void answer_snoop(int id);
+    next_snp_rsp_valid     = 1'b1;
+    next_snp_rsp_id        = 8'(id);
+    snoop_waiting[id]      = 1'b0;
+    snoop_loose[id]        = 1'b0;
+    snoop_answer_cycle[id] = cycle + 1;
+    pool_addr.push_back(snoop_addr[id]);
+    pool_request.push_back(snoop_request_cycle[id]);
     pool_response.push_back(cycle + 1);
   endfunction
 

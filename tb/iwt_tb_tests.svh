@@ -1805,6 +1805,178 @@
       drain(1000);
     endtask
 
+    // Request cycle and id of a lone host-bias write into each bank, as an
+    // idle slice with request credits sends them
+    static int lone_delay [4];
+    static int lone_id    [4];
+
+    // One host-bias write into an idle slice, on the port in cycle accept,
+    // with a response of the given id set for cycle response_at unless the
+    // id is negative. Returns once the write has committed and the host has
+    // answered its request.
+    static task lone_host_write(logic [39:0] line, longint accept, int response_id, longint response_at,
+                                output int id, output longint request_at, output int request_id);
+      int     log_start = request_log_addr.size();
+      int     requests  = 0;
+      longint start;
+
+      drain(500);
+      if (response_id >= 0) begin
+        timed_ids.push_back(response_id);
+        timed_cycles.push_back(response_at);
+      end
+      id = next_id;
+      send(line, 6'(bank_of(line)) + 6'd40, '1, accept);
+      while (next_id == id)
+        @(negedge clk);
+      if (record_accept[id % RECORDS] != accept)
+        fail($sformatf("bench: write to line %h accepted in cycle %0d, not %0d", line, record_accept[id % RECORDS],
+                       accept));
+      wait_commit(id, 400);
+      start = cycle;
+      while ((timed_ids.size() != 0 || record_live[id % RECORDS] || snoop_outstanding()) && cycle - start < 400)
+        @(negedge clk);
+      wait_cycles(8);
+
+      request_at = -1;
+      request_id = -1;
+      for (int entry = log_start; entry < request_log_addr.size(); entry++) begin
+        if (request_log_addr[entry] == line) begin
+          requests++;
+          request_at = request_log_cycle[entry];
+          request_id = request_log_id[entry];
+        end
+      end
+      if (requests != 1)
+        fail($sformatf("host-bias write to line %h, accepted in cycle %0d, sent %0d snoop requests", line, accept,
+                       requests));
+    endtask
+
+    static function bit snoop_outstanding();
+      for (int id = 0; id < 256; id++)
+        if (snoop_waiting[id])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A response with the id of a host-bias write, at every cycle from 12
+    // before its request leaves the snoop port to 4 after it. Before the
+    // request it is a stray, and the write commits only after the host's
+    // answer. After it, it is the answer. In the request's own cycle either
+    // holds, and exactly one of the two responses is then a stray.
+    static task stray_around_request();
+      int          id;
+      int          request_id;
+      longint      request_at;
+      longint      accept;
+      longint      response_at;
+      longint      answer;
+      logic [1:0]  bank;
+      logic [39:0] line;
+
+      ready_pct      = 100;
+      ready_hold_low = 1'b0;
+      for (int index = 0; index < 4; index++) begin
+        line   = bank_line(34'h9c0 + 34'(index), 2'(index), 0);
+        accept = cycle + 16;
+        lone_host_write(line, accept, -1, 0, id, request_at, request_id);
+        lone_delay[index] = int'(request_at - accept);
+        lone_id[index]    = request_id;
+      end
+
+      for (int offset = -12; offset <= 4; offset++) begin
+        bank        = 2'(offset + 12);
+        line        = bank_line(34'h9c4 + 34'(offset + 12), bank, 0);
+        accept      = cycle + 16;
+        response_at = accept + lone_delay[bank] + offset;
+        lone_host_write(line, accept, lone_id[bank], response_at, id, request_at, request_id);
+        if (request_id != lone_id[bank] || request_at != accept + lone_delay[bank]) begin
+          fail($sformatf("bench: request of the write to line %h has id %h in cycle %0d, expected id %h in cycle %0d",
+                         line, 8'(request_id), request_at, 8'(lone_id[bank]), accept + lone_delay[bank]));
+          continue;
+        end
+        answer = (response_at >= request_at) ? response_at : snoop_answer_cycle[request_id];
+        if (record_commit[id % RECORDS] < answer + LATENCY_SNOOP)
+          fail($sformatf("host-bias write tag %h to line %h committed in cycle %0d; its request id %h of cycle %0d was answered in cycle %0d, and a response with its id came at offset %0d",
+                         record_tag[id % RECORDS], line, record_commit[id % RECORDS], 8'(request_id), request_at,
+                         answer, offset));
+        expect_read(REG_ERR_SNOOP, 32'(expected_err_snoop), '1, OKAY,
+                    $sformatf("ERR_SNOOP after a response at offset %0d from its request", offset));
+      end
+    endtask
+
+    // With no request credit, writes into every bank wait inside the slice,
+    // three of them in bank 0. A stray for every id from 100 cycles on must
+    // end none of them, and each commits after the answer to the request
+    // that it sends once credits come.
+    static task stray_while_starved();
+      int         surplus;
+      int         log_start;
+      int         first;
+      int         found;
+      int         request_id;
+      longint     answer;
+      longint     start;
+      logic [1:0] banks [6] = '{2'd0, 2'd1, 2'd0, 2'd2, 2'd3, 2'd0};
+
+      drain(1000);
+      snoop_credit_limit = 0;
+      wait_cycles(8);
+      surplus = slice_snoop_credits;
+      for (int index = 0; index < surplus; index++)
+        send(bank_line(34'h9e0 + 34'(index / 16), 2'(index), index % 16), 6'(index), random_byte_enables());
+      drain(1000);
+      if (slice_snoop_credits != 0)
+        fail($sformatf("bench: the slice holds %0d request credits, not 0", slice_snoop_credits));
+
+      // Held writes
+      log_start = request_log_addr.size();
+      first     = next_id;
+      foreach (banks[index])
+        send(bank_line(34'h9f0, banks[index], index), 6'(48 + index), random_byte_enables());
+      while (send_fifo.size() != 0)
+        @(negedge clk);
+      wait_cycles(100);
+      for (int id = 0; id < 256; id++)
+        stray_ids.push_back(id);
+      while (stray_ids.size() != 0)
+        @(negedge clk);
+      wait_cycles(16);
+      for (int id = first; id < first + 6; id++)
+        if (!record_live[id % RECORDS])
+          fail($sformatf("write tag %h to line %h committed while its snoop request waited for a credit",
+                         record_tag[id % RECORDS], record_addr[id % RECORDS]));
+      expect_read(REG_ERR_SNOOP, 32'(expected_err_snoop), '1, OKAY, "ERR_SNOOP after strays with requests held");
+
+      // Credits again
+      snoop_credit_limit = -1;
+      drain(1000);
+      start = cycle;
+      while (snoop_outstanding() && cycle - start < 400)
+        @(negedge clk);
+      wait_cycles(8);
+      for (int id = first; id < first + 6; id++) begin
+        found = 0;
+        for (int entry = log_start; entry < request_log_addr.size(); entry++) begin
+          if (request_log_addr[entry] == record_addr[id % RECORDS]) begin
+            found++;
+            request_id = request_log_id[entry];
+          end
+        end
+        if (found != 1) begin
+          fail($sformatf("held write tag %h to line %h sent %0d snoop requests", record_tag[id % RECORDS],
+                         record_addr[id % RECORDS], found));
+          continue;
+        end
+        answer = snoop_answer_cycle[request_id];
+        if (record_commit[id % RECORDS] < answer + LATENCY_SNOOP)
+          fail($sformatf("held write tag %h to line %h committed in cycle %0d; its request id %h was answered in cycle %0d",
+                         record_tag[id % RECORDS], record_addr[id % RECORDS], record_commit[id % RECORDS],
+                         8'(request_id), answer));
+      end
+      expect_read(REG_ERR_SNOOP, 32'(expected_err_snoop), '1, OKAY, "ERR_SNOOP after the held writes");
+    endtask
+
     static task test_errors();
       int          entries;
       longint      start;
@@ -1863,6 +2035,12 @@
         stray_ids.push_back(id);
       wait_cycles(270);
       expect_read(REG_ERR_SNOOP, 32'd256, '1, OKAY, "ERR_SNOOP after a stray response for every node number");
+      expect_write(REG_ERR_SNOOP, 32'h0, OKAY, "ERR_SNOOP clear");
+      expected_err_snoop = 0;
+
+      // Strays for requests not yet at the port
+      stray_around_request();
+      stray_while_starved();
       expect_write(REG_ERR_SNOOP, 32'h0, OKAY, "ERR_SNOOP clear");
       expected_err_snoop = 0;
 
