@@ -105,8 +105,8 @@ puts [format "tree: %d clock pins, latency %.1f to %.1f ps, spread %.1f ps (%s t
 puts [format "tree: clock pin slew at most %.1f ps (%s), %d pins over %g ps" \
     $sink_slew $sink_slew_pin [count_over $sinks slew_max $::grade::max_clock_transition] $::grade::max_clock_transition]
 puts [format "tree: %d tree pins, slew at most %.1f ps (%s), %d pins over %g ps" \
-    [llength $tree_pins] $tree_slew $tree_slew_pin [count_over $tree_pins slew_max $::grade::max_transition] \
-    $::grade::max_transition]
+    [llength $tree_pins] $tree_slew $tree_slew_pin [count_over $tree_pins slew_max $::grade::max_clock_transition] \
+    $::grade::max_clock_transition]
 
 # Clock path to the latest clock pin
 report_clock_latency -digits 1

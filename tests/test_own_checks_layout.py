@@ -256,3 +256,26 @@ def test_aged_report_fails_on_foreign_parasitics(tmp_path):
     assert done.returncode == 1, output(done)
     assert re.search(r"^CANNOT READ iwt_bank func_aged slow: \d+ SPEF lines match nothing", done.stdout, re.M)
     assert re.search(r"^CANNOT READ flat shift_aged fast: ", done.stdout, re.M)
+
+
+# ---------------------------------------------------------------------------
+# Clock tree report
+# ---------------------------------------------------------------------------
+
+# At the fast corner the small bank's clock net has a slew between the
+# 50 ps clock transition and the 80 ps data transition, so its pins count
+# as over the limit
+def test_tree_report_counts_against_clock_transition(tmp_path):
+    libs = [NLDM / "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz", NLDM / "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
+            NLDM / "fakeram7_64x28.lib"]
+    bank = database(tmp_path, AGED / "iwt_bank.def", [PLATFORM / "lef" / "fakeram7_64x28.lef"])
+    env = {**os.environ, "LIBS": " ".join(map(str, libs)), "ODB": str(bank), "SPEF": "",
+           "SDC": str(AGED / "iwt_bank.sdc"), "CLOCK_PORT": "clk", "SIGNOFF_MODE": "func_aged",
+           "SIGNOFF_ROLE": "fast"}
+    done = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "scripts/clock_tree.tcl"], cwd=ROOT,
+                          env=env, capture_output=True, text=True, timeout=120)
+    found = re.search(r"^tree: \d+ tree pins, slew at most ([\d.]+) ps \(\S+\), (\d+) pins over 50 ps$",
+                      done.stdout, re.M)
+    assert done.returncode == 0 and found, output(done)
+    assert 50 < float(found.group(1)) < 80
+    assert int(found.group(2)) >= 1

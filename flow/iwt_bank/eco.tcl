@@ -98,8 +98,10 @@ est::set_parasitics_src detailed_routing
 # repair_design passes over clock nets, so the tree's buffers are sized (and
 # the largest split) on their own first. A resized buffer keeps its net's
 # extracted wire. Each buffer takes one step: split_clock_buffer names its
-# copy after the buffer, so a buffer cannot be split twice.
-set clock_slew [expr {$::grade::max_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# copy after the buffer, so a buffer cannot be split twice. The target is
+# the grade's clock transition (Statement of Work: Kunzite-IWT Long-Life
+# Closure, section Grade change) less the ECO's slew margin.
+set clock_slew [expr {$::grade::max_clock_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 repair_clock_slew clk $clock_slew {} 1
 
 # The scan enable is held low in func_aged, and repair_design passes over a

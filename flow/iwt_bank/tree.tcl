@@ -210,8 +210,9 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 
 # Sizes are set to 50 ps on the placement's estimate, the clock-pin limit,
-# which leaves room for the routed wires under the 80 ps tree-pin limit
-set tree_slew 50
+# and the routed wires can add to it; the ECO stage repairs every clock net
+# to that limit less its slew margin after routing
+set tree_slew $::grade::max_clock_transition
 repair_clock_slew clk $tree_slew {estimate_parasitics -placement}
 
 # Register clock pins by their name without the database's escapes
