@@ -23,6 +23,7 @@ module iwt_snoop_arb
   // Bank responses
   output logic [3:0]         bank_rsp_valid,
   output logic [ENTRY_W-1:0] bank_rsp_entry,
+  output logic               stray_rsp,
 
   // Host snoop port
   output logic               snp_req_valid,
@@ -50,6 +51,9 @@ module iwt_snoop_arb
   logic                   credit_in;
   logic                   rsp_valid_in;
   logic [NODE_W-1:0]      rsp_id_in;
+  logic [2**NODE_W-1:0]   id_out;
+  logic                   rsp_known;
+  logic [2:0]             stray_delay;
 
   assign req_entry = '{bank_req_entry0, bank_req_entry1, bank_req_entry2, bank_req_entry3};
   assign req_addr  = '{bank_req_addr0, bank_req_addr1, bank_req_addr2, bank_req_addr3};
@@ -155,16 +159,39 @@ module iwt_snoop_arb
   // Responses
   // -------------------------------------------------------------------------
 
+  // An id is outstanding from the cycle after its request leaves the port
+  // until its response is passed on. A bank marks its request outstanding
+  // when it hands it over, which can be long before a host credit lets it
+  // leave, so only responses to ids outstanding here reach the banks. Any
+  // other response is a stray, counted with the banks' strays and with the
+  // same delay as theirs.
+  assign rsp_known = id_out[rsp_id_in];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      id_out <= '0;
+    end else begin
+      if (rsp_valid_in && rsp_known)
+        id_out[rsp_id_in] <= 1'b0;
+      if (snp_req_valid)
+        id_out[snp_req_id] <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       rsp_valid_in   <= 1'b0;
       bank_rsp_valid <= '0;
+      stray_delay    <= '0;
     end else begin
       rsp_valid_in <= snp_rsp_valid;
       for (int b = 0; b < BANKS; b++)
-        bank_rsp_valid[b] <= rsp_valid_in && rsp_id_in[NODE_W-1 -: BANK_W] == BANK_W'(b);
+        bank_rsp_valid[b] <= rsp_valid_in && rsp_known && rsp_id_in[NODE_W-1 -: BANK_W] == BANK_W'(b);
+      stray_delay <= {stray_delay[1:0], rsp_valid_in && !rsp_known};
     end
   end
+
+  assign stray_rsp = stray_delay[2];
 
   always_ff @(posedge clk) begin
     rsp_id_in      <= snp_rsp_id;

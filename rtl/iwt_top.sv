@@ -89,6 +89,8 @@ module iwt_top
   logic [BANKS-1:0]               flp_done_r;
   logic [BANKS-1:0]               flp_refused_r;
   logic [BANKS-1:0]               stray_snoop_r;
+  logic                           arb_stray;
+  logic                           arb_stray_r;
   logic                           core_ready;
 
   // Ingress
@@ -187,12 +189,14 @@ module iwt_top
       flp_done_r    <= '0;
       flp_refused_r <= '0;
       stray_snoop_r <= '0;
+      arb_stray_r   <= 1'b0;
     end
     else begin
       ing_ready_r   <= bank_ing_ready;
       flp_done_r    <= bank_flp_done;
       flp_refused_r <= bank_flp_refused;
       stray_snoop_r <= bank_stray_snoop;
+      arb_stray_r   <= arb_stray;
     end
   end
 
@@ -296,6 +300,7 @@ module iwt_top
     .bank_req_credit (snp_credit_to_bank),
     .bank_rsp_valid  (snp_rsp_to_bank),
     .bank_rsp_entry  (snp_rsp_entry),
+    .stray_rsp       (arb_stray),
     .snp_req_valid   (snp_req_valid),
     .snp_req_addr    (snp_req_addr),
     .snp_req_id      (snp_req_id),
@@ -335,7 +340,7 @@ module iwt_top
     .clk          (clk),
     .core_rst_n   (core_rst_n),
     .event_credit (err_no_credit),
-    .event_snoop  (|stray_snoop_r),
+    .event_snoop  (|stray_snoop_r || arb_stray_r),
     .event_flip   (err_flip_refused),
     .event_return (err_return),
     .clear_req    (clear_req),
