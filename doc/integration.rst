@@ -490,12 +490,9 @@ No. Item                                                     State
 7   static IR drop at the top                                2.15% and 2.29% est. against 1.5% (run 44)
 8   top starting utilization                                 22.8% (run 44); no target is derived for the
                                                              widened cross
-9   one queue alone                                          446.6 writes per 1000 cycles against 1000, one queue
-                                                             into one bank 466 against 500 (bench
-                                                             ``test=workload`` and ``test=onebank``); the order
-                                                             unit that grants a queue in consecutive cycles is
-                                                             planned (datasheet section 6.2) and not yet in the
-                                                             RTL
+9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once
+                                                             ``cmt_ready`` rises on full entries (bench
+                                                             ``test=onebank``)
 10  wait of a head beside a stream in bank order             up to 9 edges against the bench's stand-in bound of
                                                              8; no bound is stated
 11  pipeline model of consecutive grants                     not run (datasheet section 9.3)

@@ -19,11 +19,6 @@ exists its ready signal, are high. Outputs other than a valid signal carry
 no meaning in a cycle in which their valid signal is low, unless a section
 states otherwise.
 
-Sections 2 to 10 describe the RTL as it stands. The order unit's grant of
-one queue in consecutive cycles is planned in the *Kunzite-IWT
-Write-Ordering Slice: Datasheet*, section 6.2, and section 11 gives the
-rules it will change at the ports.
-
 2. Clocks and Resets
 ====================
 
@@ -147,31 +142,32 @@ The order of commits follows these rules:
 A device-bias write into a slice with no other traffic has ``cmt_valid`` high
 13 cycles after the cycle in which its ``d2h_valid`` is high. The limit is 14
 cycles. With ``cmt_ready`` high, device-bias writes to consecutive lines
-spread over the 64 queues, as a DMA stream spreads them, commit at one per
-cycle. Fewer queues give less, because the order unit never grants one queue
-in two consecutive cycles and refills a queue's successor from a register
-file. The rates below were measured with the testbench's sequential stream
-over 10,000 cycles on the current RTL (``test=workload``, as
-``signoff/pending`` lists them), and the 64-queue figure in run 44's
-sign-off.
+commit at one per cycle, in one queue as well as spread over several,
+because the order unit grants one queue in consecutive cycles. The rates
+measured by the sign-off bench on the current RTL are listed below. The
+one-queue rate is held by the sign-off goal
+``bench_single_queue_writes_per_kcycle``.
 
-=========================================== ==========================
-Stream                                      Writes per 1000 cycles
-=========================================== ==========================
-1 queue                                     446.6
-2 queues                                    883.5
-3 queues                                    900
-4 queues                                    933.2
-1 queue, lines whose banks run 0, 1, 2, 3   496.2
-64 queues                                   1000
-=========================================== ==========================
+================================================ ====================== ===============================
+Stream                                           Writes per 1000 cycles Run and window
+================================================ ====================== ===============================
+1 queue, consecutive lines                       1000                   ``test=workload``, 10,000 cycles
+2, 3 or 4 queues, consecutive lines              1000 for each          ``test=workload``, 10,000 cycles
+                                                                        each
+1 queue, lines whose banks run 0, 1, 2, 3        1000                   ``test=workload``, 4,000 cycles
+64 queues, consecutive lines                     1000                   ``test=workload``, 10,000 cycles
+1 queue, random lines                            965.2                  ``test=random``, 4,000 cycles
+64 queues, random lines, host-bias writes among  896.3                  ``test=random``, 3,000 cycles
+them, ``cmt_ready`` high in 90% of cycles
+any queues into one bank                         500                    ``test=onebank``, 3,000 cycles
+1 queue into one bank, from ``cmt_ready`` rising 491.0, against 500     ``test=onebank``, 2,000 cycles;
+on full entries                                                         a miss listed in
+                                                                        ``signoff/pending``
+================================================ ====================== ===============================
 
-A queue of random lines gives less again, because a write may wait for its
-same-line predecessor (``test=random``, 911.3 over the 64 queues in run 44's
-sign-off). Traffic into one bank alone runs at 500 writes per 1000 cycles
-once its entries are used up (``test=onebank``, run 44's sign-off), and one
-queue into one bank at 466 once ``cmt_ready`` rises on full entries
-(``test=onebank`` on the current RTL, as ``signoff/pending`` lists it).
+Random lines give less, because a write may wait for its same-line
+predecessor or for its bank's write buffer.
+
 Writes to host-bias pages are limited by the tracker entries that wait for
 snoop responses. With a response 200 cycles after each request, a slice of
 ``4 x TRACKER_ENTRIES`` entries sustains about ``4 x TRACKER_ENTRIES / 215``
@@ -397,13 +393,14 @@ Case                                      Outcome
 ========================================= =====================================================================
 two writes to one line, any queues        commit in arrival order as two transfers, because the later write
                                           waits for the earlier one's grant
-a write to the line of a write that is    the same outcome, with the granted write first
-granted in the cycle of its line match
+a write to the line of a write whose      the new write has no predecessor to wait for, commits after the
+grant read takes the new write's SRAM     older write, and the line ends with its data
+edge
 two writes of one queue                   commit in arrival order
 writes of different queues to different   order free
 lines
-an enqueue into a queue whose head is     queue order kept and no write lost, since the grant takes the head
-being granted                             and the new write joins behind the queue's last node
+an enqueue into a queue whose head or     queue order kept and no write lost
+last node is being granted
 the same node number twice                a node number is reused only after its write has entered the commit
                                           buffer, so its snoop id is never outstanding twice
 a bank with no free entry                 writes to it wait in the ingress buffer in arrival order, the writes
@@ -418,12 +415,16 @@ The outcomes on a bank's own resources are listed below.
 ========================================= =====================================================================
 Case                                      Outcome
 ========================================= =====================================================================
-a write and a grant read of a bank's      never meet: a grant is not made into the edge after an allocation in
-line SRAMs                                the same bank, so every write reaches the SRAMs three edges after its
-                                          allocation and every return has the same latency. Only throughput is
-                                          affected.
-a write into a full bank write buffer     does not occur: the buffer takes a write only when a read takes its
-                                          edge or a line waits, and with the rule above it stays empty
+a write and a grant read of a bank's      the read takes the SRAM edge and the write waits in the bank's write
+line SRAMs                                buffer of two lines. No grant is lost, and every return has the same
+                                          latency.
+a write into a full bank write buffer     does not occur: the order unit grants no read of that bank into that
+                                          edge, so the oldest waiting line is written and the new write enters
+                                          behind it. Only throughput changes.
+an entry freed and allocated again while  every line commits with its own data
+lines wait in its bank's buffer
+``rst_n`` while lines wait in a bank's    the waiting lines are discarded with every other write, and later
+buffer                                    writes to the same entries return their own data
 the returns of four banks                 at most one per cycle, by construction of the grant, in grant order
 the commit buffer full, ``cmt_ready`` low no grant is made without a free commit slot, so no line is lost, and
                                           ingress stops when the entries are used up
@@ -464,6 +465,10 @@ a flip and a write to its page allocated  classified under the old bias, then he
 before the stop                           flip reaches the banks (section 8)
 a flip and a write of its page that was   the write commits as classified, and the flip completes after it has
 granted before the broadcast              left the commit port
+a flip broadcast while one queue is       the writes granted at the two edges before the broadcast commit
+granted in consecutive cycles             without a new snoop, and the flip waits for them. The successor
+                                          picked in the cycle before the broadcast is not granted before the
+                                          last bank has answered, and held writes commit after their own snoop.
 a flip and a write whose snoop is         the request stays outstanding, and the write waits for its response
 outstanding                               and, if released to host bias, for a new one
 a second ``FLIP_CMD`` while busy          SLVERR, nothing starts
@@ -535,55 +540,17 @@ Signal                    Dir Width Signal                    Dir Width
 Every ``ret_`` output is zero while ``ret_valid`` is low. ``ing_ready``
 stays low from ``rst_n`` until the bank's bias cache sweep has ended.
 
-11. Planned Rules of the Order Unit
-===================================
+11. Rules of the Order Unit
+===========================
 
-The datasheet, section 6.2, plans an order unit that grants one queue in
-consecutive cycles and keeps a model of each bank's write buffer, so that a
-grant read takes priority over a write and the write waits in the buffer.
-The rules below are the ones that change at the ports. They replace the
-rows of sections 4.3, 9.1 and 9.2 that they name once that order unit is in
-the RTL, and each must then be checked against it. Every other section
-stands as it is.
+The rules below concern the order unit's grant of one queue in consecutive
+cycles.
 
 ======= ========================================= ==========================================================
-No.     Case                                      Planned outcome
+No.     Case                                      Outcome
 ======= ========================================= ==========================================================
-P1      one queue alone, consecutive lines at one 1000 writes per 1000 cycles over 10,000 cycles
-        write per cycle (section 4.3)
-P2      two, three or four queues, the same       1000 writes per 1000 cycles for each
-        stream (section 4.3)
-P3      one queue into one bank alone (section    500 writes per 1000 cycles once ``cmt_ready`` is high on
-        4.3)                                      full entries
-P4      an isolated device-bias write             13 cycles from ``d2h_valid`` to ``cmt_valid``, as now
 P5      a one-queue stream that starts in an idle the first write takes 13 cycles and every later write 15,
         queue                                     because the queue runs two nodes behind its ready events
-P6      a write and a grant read of a bank's line the read takes the SRAM edge and the write waits in the
-        SRAMs (section 9.2)                       bank's write buffer of two lines; no grant is lost, and
-                                                  every return has the same latency
-P7      a write into a full bank write buffer     the write takes the SRAMs, and the order unit does not
-        (section 9.2)                             grant that bank into that edge; only throughput changes
-P8      a write to the line of a write whose      the new write has no predecessor, commits after the older
-        grant read takes its SRAM edge            write, and the line ends with its data
-P9      an enqueue into a queue whose last node   queue order kept and no write lost
-        is being granted (section 9.1)
-P10     an entry freed and allocated again while  every line commits with its own data
-        lines wait in its bank's buffer
-P11     ``rst_n`` while lines wait in a bank's    the waiting lines are discarded with every other write,
-        buffer                                    and later writes to the same entries return their own data
-P12     a flip broadcast while one queue is       the writes granted at the two edges before the broadcast
-        granted in consecutive cycles             commit without a new snoop and the flip waits for them;
-                                                  the successor picked in the cycle before the broadcast is
-                                                  not granted before the last bank has answered; held
-                                                  writes commit after their own snoop
 P13     a ready head of one queue beside another  granted within a bound that the datasheet does not yet
         queue's stream in bank order              state
 ======= ========================================= ==========================================================
-
-P1 is held by the locked sign-off goal
-``bench_single_queue_writes_per_kcycle``, and the rates of P1 to P3 come from the datasheet, section 12.2, cases 1, 2 and 6. P5 is
-the datasheet's section 8.4. The Plan Review Record, findings 17 to 21,
-holds faults of the planned rules that stay open until the datasheet is
-changed, among them the bound of P13 (finding 19), the latency of the
-second write in P5 (finding 21) and the reset length of P11, which must be
-at least four cycles as section 6.1 requires (finding 20).
