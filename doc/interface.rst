@@ -141,12 +141,16 @@ The order of commits follows these rules:
 
 A device-bias write into a slice with no other traffic has ``cmt_valid`` high
 13 cycles after the cycle in which its ``d2h_valid`` is high. The limit is 14
-cycles. With ``cmt_ready`` high, device-bias writes to consecutive lines
-commit at one per cycle, in one queue as well as spread over several,
-because the order unit grants one queue in consecutive cycles. The rates
-measured by the sign-off bench on the current RTL are listed below. The
-one-queue rate is held by the sign-off goal
-``bench_single_queue_writes_per_kcycle``.
+cycles. In a stream of writes one cycle apart that starts in an idle queue,
+the first write takes 13 cycles, the second at most 14 and every later one
+at most 15. Section 8.4 of the datasheet gives the figures for a queue other
+than the one granted last.
+
+With ``cmt_ready`` high, device-bias writes to consecutive lines commit at
+one per cycle, in one queue as well as spread over several, because the
+order unit grants one queue in consecutive cycles. The rates measured by
+the sign-off bench on the current RTL are listed below. The one-queue rate
+is held by the sign-off goal ``bench_single_queue_writes_per_kcycle``.
 
 ================================================ ====================== ===============================
 Stream                                           Writes per 1000 cycles Run and window
@@ -549,8 +553,6 @@ cycles.
 ======= ========================================= ==========================================================
 No.     Case                                      Outcome
 ======= ========================================= ==========================================================
-P5      a one-queue stream that starts in an idle the first write takes 13 cycles and every later write 15,
-        queue                                     because the queue runs two nodes behind its ready events
 P13     a ready head of one queue beside another  granted within a bound that the datasheet does not yet
         queue's stream in bank order              state
 ======= ========================================= ==========================================================

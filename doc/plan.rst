@@ -1054,7 +1054,8 @@ queue's order. In a burst or stream of three or more writes one cycle apart
 into an idle queue, the second write takes 14 cycles and the third and every
 later one 15, because the queue runs two cycles behind its ready events
 (section 8.1). Such writes are reported by the testbench and are not held to
-the limit.
+the limit. A stream into the queue granted last can be faster, because its
+nodes enter the look-ahead directly.
 
 9. Protocol Models
 ==================
