@@ -493,8 +493,10 @@ No. Item                                                     State
 9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once
                                                              ``cmt_ready`` rises on full entries (bench
                                                              ``test=onebank``)
-10  wait of a head beside a stream in bank order             up to 9 edges against the bench's stand-in bound of
-                                                             8; no bound is stated
+10  wait of a head beside a stream in bank order             at most 15 cycles from ``d2h_valid`` to ``cmt_valid``
+                                                             (Interface Specification, section 4.3), reached in
+                                                             bench ``test=workload``, whose own check allows a
+                                                             longer wait
 11  pipeline model of consecutive grants                     not run (datasheet section 9.3)
 12  hand-off views                                           never built in a recorded run (section 8)
 13  IR sources at the top                                    sign-off feeds every M9 strap, not the bumps 40 um

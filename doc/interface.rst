@@ -144,7 +144,10 @@ A device-bias write into a slice with no other traffic has ``cmt_valid`` high
 cycles. In a stream of writes one cycle apart that starts in an idle queue,
 the first write takes 13 cycles, the second at most 14 and every later one
 at most 15. Section 8.4 of the datasheet gives the figures for a queue other
-than the one granted last.
+than the one granted last. A write into a queue that holds no other write,
+beside the stream of one other queue at one write per cycle on lines whose
+banks run 0, 1, 2, 3, 0 and so on, has ``cmt_valid`` high at most 15 cycles
+after its ``d2h_valid`` while ``cmt_ready`` is high and no flip is busy.
 
 With ``cmt_ready`` high, device-bias writes to consecutive lines commit at
 one per cycle, in one queue as well as spread over several, because the
@@ -543,16 +546,3 @@ Signal                    Dir Width Signal                    Dir Width
 
 Every ``ret_`` output is zero while ``ret_valid`` is low. ``ing_ready``
 stays low from ``rst_n`` until the bank's bias cache sweep has ended.
-
-11. Rules of the Order Unit
-===========================
-
-The rules below concern the order unit's grant of one queue in consecutive
-cycles.
-
-======= ========================================= ==========================================================
-No.     Case                                      Outcome
-======= ========================================= ==========================================================
-P13     a ready head of one queue beside another  granted within a bound that the datasheet does not yet
-        queue's stream in bank order              state
-======= ========================================= ==========================================================

@@ -660,7 +660,15 @@ when it meets no successor candidate, three when the successor pick displaces
 it from its picker, and four when it loses the grant to a successor
 candidate. The bound holds while its bank's model allows the read, a commit
 credit is free and no flip is between its broadcast and the last
-``flp_done``.
+``flp_done``. Beside a stream in bank order at one write per cycle with
+``cmt_ready`` high, the first two conditions always hold. The stream reads
+each bank at most once in four grants, so the head's read meets at most one
+waiting line, which has waited one edge, and the commit buffer's credits
+cover their loop (section 8.2). A write's ready event is registered five edges after its D2H
+edge, and its line is on the commit port in the sixth cycle after its grant
+edge (section 4.1), so at the ports the bound is 15 cycles from
+``d2h_valid`` to ``cmt_valid``, as the Interface Specification, section 4.3,
+states it.
 
 6.2.3 Successor pick
 ~~~~~~~~~~~~~~~~~~~~
