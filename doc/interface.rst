@@ -339,7 +339,10 @@ Offset Name              Acc   Domain Fields
 
 Unused bits read as zero. An error counter saturates at 0xFFFF and is cleared
 by any write to it, whatever the data, while a read leaves it unchanged.
-Events in consecutive cycles are each counted. A write to ``PARAM`` or
+Events in consecutive cycles are each counted. A dropped write shows in
+``ERR_CREDIT`` from the second ``clk`` cycle after its own, a stray snoop
+response shows in ``ERR_SNOOP`` from the sixth, and a refused flip shows in
+``ERR_FLIP`` when ``STATUS`` shows it refused. A write to ``PARAM`` or
 ``STATUS`` gets OKAY and has no effect. ``STATUS`` shows busy from the
 ``cfg_clk`` cycle after a ``FLIP_CMD`` write is accepted. A refused flip
 shows refused set and complete clear, and both bits are cleared when the
@@ -485,8 +488,9 @@ flight                                    Every write classified from the third 
                                           ``cfg_clk`` edge that stores it uses the new value.
 a read and a write of one register in     the read returns the value before the write
 one ``cfg_clk`` cycle
-a write to an error counter in the cycle  the clear wins, and an event in the first ``clk`` cycle after the
-of an event                               edge that ends the write's handshake is not counted
+a write to an error counter in the cycle  the counter reads zero from the second ``clk`` cycle after the edge
+of an event                               that ends the write's handshake, and an event counts only if it
+                                          would show later (section 7.3)
 ========================================= =====================================================================
 
 9.5 Resets
