@@ -214,9 +214,11 @@ transfer in its one cycle. A credit pulse in the cycle of a send is counted.
 
 At most one request with a given id is outstanding. The host answers each
 request exactly once, in any order and after any delay. A response whose id
-is not waiting for one is dropped and counted in ``ERR_SNOOP``. The write
-commits after its response. The requests of one bank leave lowest entry
-first and the four banks take turns, so the order of requests is free.
+is not waiting for one is dropped and counted in ``ERR_SNOOP``. An id waits
+for its response from the cycle after its request, and whether a response in
+the request's own cycle counts as its response is free. The write commits
+after its response. The requests of one bank leave lowest entry first and
+the four banks take turns, so the order of requests is free.
 
 6. Resets
 =========
@@ -243,8 +245,8 @@ status bits are cleared.
 
 After ``rst_n`` rises, the first D2H write is accepted against the first of
 the six credits that the slice returns, in the cycle after the sender sees
-that credit. The first snoop request can go out in the cycle after the
-first ``snp_req_credit`` pulse that follows the reset.
+that credit. The first snoop request can go out in the fourth cycle after
+the first ``snp_req_credit`` pulse that follows the reset.
 
 6.2 cfg_rst_n alone
 -------------------
@@ -316,7 +318,9 @@ every write writes the whole register.
 The registers are listed below. A register of domain ``clk`` is held in the
 core clock domain, and an access to it while the core is in reset (``rst_n``
 in effect, or its bias caches still being cleared) gets SLVERR and has no
-effect. An access to an address not listed gets SLVERR.
+effect. The core is ready for an access whose handshake cycle is the 260th
+after the first cycle in which ``rst_n`` is high, or a later one. An access
+to an address not listed gets SLVERR.
 
 ====== ================= ===== ====== ==============================================================
 Offset Name              Acc   Domain Fields
@@ -364,8 +368,8 @@ the next flip.
 - A flip to device bias takes the way that holds the page, or else a free or
   host-bias way of its set. If both ways hold device-bias pages of other
   pages, the flip is refused. ``STATUS`` then shows it refused with busy
-  clear once every bank has answered, about 16 cycles after the command's
-  handshake, ``ERR_FLIP`` counts it, and nothing else changes.
+  clear from the eighth ``cfg_clk`` cycle after the command's handshake,
+  ``ERR_FLIP`` counts it, and nothing else changes.
 - A flip to host bias removes the page from the cache.
 
 While a flip runs, ingress is stopped for 13 cycles, and D2H credits are
@@ -470,7 +474,8 @@ listed below.
 Case                                      Outcome
 ========================================= =====================================================================
 a flip and a write to its page accepted   the write waits in the ingress buffer and is classified under the
-while ingress is stopped                  bias that the flip leaves
+after the edge that ends the              bias that the flip leaves
+``FLIP_CMD`` handshake
 a flip and a write to its page allocated  classified under the old bias, then held unless granted before the
 before the stop                           flip reaches the banks (section 8)
 a flip and a write of its page that was   the write commits as classified, and the flip completes after it has
@@ -484,8 +489,9 @@ outstanding                               and, if released to host bias, for a n
 a second ``FLIP_CMD`` while busy          SLVERR, nothing starts
 a ``FLIP_PAGE`` write during a flip       serves the next flip
 a ``CTRL`` write while writes are in      which of the writes in flight see the new ``SNOOP_ALL`` is free.
-flight                                    Every write classified from the third ``clk`` cycle after the
-                                          ``cfg_clk`` edge that stores it uses the new value.
+flight                                    Every write accepted in the ``clk`` cycle that ends one edge before
+                                          the ``cfg_clk`` edge that stores the value, or later, uses the new
+                                          value.
 a read and a write of one register in     the read returns the value before the write
 one ``cfg_clk`` cycle
 a write to an error counter in the cycle  the counter reads zero from the second ``clk`` cycle after the edge
