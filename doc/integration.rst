@@ -421,10 +421,20 @@ The notes below apply to the views:
 
 - the kit's extraction rules hold one model, so the three SPEF files of a
   level carry the same parasitics;
-- a Liberty view has no derates, so the integrator's own derates and those
-  of the grade (datasheet section 2.4) apply to its arcs. The aged view
-  takes its late cell delays 4% longer, on every cell at the slow and
-  typical corners and on the clock network at the fast corner;
+- the bank's and the slice's Liberty views are written without derates.
+  The mode that reads them derates their delay arcs like any cell's
+  (``-cell_delay``) and their check arcs with check derates of the grade
+  (datasheet section 2.4). A setup arc takes the late derate of the cell's
+  delays (1.05, or 1.09 with aging at the slow corner). A partition view's
+  hold arc takes the late derate of the clock network (1.05, or 1.09 in the
+  aged modes), because it holds mostly the partition's own clock insertion,
+  which the early delay derate would shrink. The kit's cells and the SRAM
+  views keep their characterized hold times. An integrator who reads the
+  slice's views must apply the same check derates
+  (``set_timing_derate -late -cell_check``, and ``-early -cell_check`` on
+  the view cells). The aged view takes its late cell delays 4% longer, on
+  every cell at the slow and typical corners and on the clock network at
+  the fast corner;
 - the top's views contain the bank's own views of the same corner;
 - the SDC files fix the port budgets on the mean arrival of the built tree,
   so they belong to that database alone;
