@@ -105,9 +105,9 @@ No. Failing case                                        Severity Fix            
     allows no other grant, and the rate stays below              lines in each bank behind read priority (sections    (``single_queue_writes_per_kcycle`` 1000 over
     one write per cycle.                                         4.2, 5.8 and 6.2). One queue commits one write per   10,000 cycles, 446.6 before the change, and
                                                                  cycle. Still open: one queue into one bank commits   1000 for two to four queues and in bank
-                                                                 492.7 writes per 1000 cycles after a release,        order), and case 3 in ``test=random`` (965.2
+                                                                 491.0 writes per 1000 cycles after a release,        order), and case 3 in ``test=random`` (965.2
                                                                  against 500, because a successor candidate that the  reported). Case 6 in ``test=onebank`` gives
-                                                                 bank's buffer model refuses is dropped and its queue 492.7, expected to fail and listed in
+                                                                 bank's buffer model refuses is dropped and its queue 491.0, expected to fail and listed in
                                                                  offers its new head only in the next pick (section   ``signoff/pending``
                                                                  6.2.6).
 15  Snoop credits pulsed in the first cycles after      high     Credits pass two registers without reset, as many    bench ``test=resets`` (``credits_after_reset``:

@@ -1581,7 +1581,7 @@ No. Case                          Stimulus                                      
                                   look-ahead
 13  reused tail predecessor       a queue's tail predecessor granted and its entry reused    no skip row written for a node of another queue
                                   by another queue before the next enqueue into the first    (assertion)
-14  move on a row or enqueue edge queue A, holding one or two writes and getting more      queue order; every ``look_node`` belongs to
+14  move on a row or enqueue edge queue A, holding one or two writes and getting more        queue order; every ``look_node`` belongs to
                                   after, granted at offsets -2 to +3 around each row         ``look_queue`` (assertion)
                                   arrival of a streaming queue B, with and without an
                                   enqueue into B in the grant cycle
