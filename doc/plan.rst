@@ -924,8 +924,15 @@ error, and the line still commits.
 The arbiter holds a two-entry request buffer for each bank, and picks one
 buffered request per cycle round-robin when it holds a host credit. The
 request id is the node number. Host credits arrive on ``snp_req_credit``, one
-per pulse, and are counted up to 255. A response is routed to the bank named
-by the top two bits of its id.
+per pulse, and are counted up to 255. A request can wait in the buffer for
+a host credit for any number of cycles after its bank has marked it
+outstanding, so the arbiter keeps its own outstanding bit for each of the
+256 ids. The bit is set in the cycle after the request leaves on
+``snp_req_valid`` and cleared when its response is passed on. A response to
+an id whose bit is set is routed to the bank named by the top two bits of
+the id. Any other response is a stray. It reaches no bank, and is counted in
+``ERR_SNOOP`` with the banks' strays, four edges after it is registered at
+the port, as a bank's stray is.
 
 6.5 Bias flip sequence
 ----------------------
