@@ -421,10 +421,20 @@ The notes below apply to the views:
 
 - the kit's extraction rules hold one model, so the three SPEF files of a
   level carry the same parasitics;
-- a Liberty view has no derates, so the integrator's own derates and those
-  of the grade (datasheet section 2.4) apply to its arcs. The aged view
-  takes its late cell delays 4% longer, on every cell at the slow and
-  typical corners and on the clock network at the fast corner;
+- the bank's and the slice's Liberty views are written without derates.
+  The mode that reads them derates their delay arcs like any cell's
+  (``-cell_delay``) and their check arcs with check derates of the grade
+  (datasheet section 2.4). A setup arc takes the late derate of the cell's
+  delays (1.05, or 1.09 with aging at the slow corner). A partition view's
+  hold arc takes the late derate of the clock network (1.05, or 1.09 in the
+  aged modes), because it holds mostly the partition's own clock insertion,
+  which the early delay derate would shrink. The kit's cells and the SRAM
+  views keep their characterized hold times. An integrator who reads the
+  slice's views must apply the same check derates
+  (``set_timing_derate -late -cell_check``, and ``-early -cell_check`` on
+  the view cells). The aged view takes its late cell delays 4% longer, on
+  every cell at the slow and typical corners and on the clock network at
+  the fast corner;
 - the top's views contain the bank's own views of the same corner;
 - the SDC files fix the port budgets on the mean arrival of the built tree,
   so they belong to that database alone;
@@ -490,14 +500,13 @@ No. Item                                                     State
 7   static IR drop at the top                                2.15% and 2.29% est. against 1.5% (run 44)
 8   top starting utilization                                 22.8% (run 44); no target is derived for the
                                                              widened cross
-9   one queue alone                                          446.6 writes per 1000 cycles against 1000, one queue
-                                                             into one bank 466 against 500 (bench
-                                                             ``test=workload`` and ``test=onebank``); the order
-                                                             unit that grants a queue in consecutive cycles is
-                                                             planned (datasheet section 6.2) and not yet in the
-                                                             RTL
-10  wait of a head beside a stream in bank order             up to 9 edges against the bench's stand-in bound of
-                                                             8; no bound is stated
+9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once
+                                                             ``cmt_ready`` rises on full entries (bench
+                                                             ``test=onebank``)
+10  wait of a head beside a stream in bank order             at most 15 cycles from ``d2h_valid`` to ``cmt_valid``
+                                                             (Interface Specification, section 4.3), reached in
+                                                             bench ``test=workload``, whose own check allows a
+                                                             longer wait
 11  pipeline model of consecutive grants                     not run (datasheet section 9.3)
 12  hand-off views                                           never built in a recorded run (section 8)
 13  IR sources at the top                                    sign-off feeds every M9 strap, not the bumps 40 um

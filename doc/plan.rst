@@ -660,7 +660,15 @@ when it meets no successor candidate, three when the successor pick displaces
 it from its picker, and four when it loses the grant to a successor
 candidate. The bound holds while its bank's model allows the read, a commit
 credit is free and no flip is between its broadcast and the last
-``flp_done``.
+``flp_done``. Beside a stream in bank order at one write per cycle with
+``cmt_ready`` high, the first two conditions always hold. The stream reads
+each bank at most once in four grants, so the head's read meets at most one
+waiting line, which has waited one edge, and the commit buffer's credits
+cover their loop (section 8.2). A write's ready event is registered five edges after its D2H
+edge, and its line is on the commit port in the sixth cycle after its grant
+edge (section 4.1), so at the ports the bound is 15 cycles from
+``d2h_valid`` to ``cmt_valid``, as the Interface Specification, section 4.3,
+states it.
 
 6.2.3 Successor pick
 ~~~~~~~~~~~~~~~~~~~~
@@ -916,8 +924,15 @@ error, and the line still commits.
 The arbiter holds a two-entry request buffer for each bank, and picks one
 buffered request per cycle round-robin when it holds a host credit. The
 request id is the node number. Host credits arrive on ``snp_req_credit``, one
-per pulse, and are counted up to 255. A response is routed to the bank named
-by the top two bits of its id.
+per pulse, and are counted up to 255. A request can wait in the buffer for
+a host credit for any number of cycles after its bank has marked it
+outstanding, so the arbiter keeps its own outstanding bit for each of the
+256 ids. The bit is set in the cycle after the request leaves on
+``snp_req_valid`` and cleared when its response is passed on. A response to
+an id whose bit is set is routed to the bank named by the top two bits of
+the id. Any other response is a stray. It reaches no bank, and is counted in
+``ERR_SNOOP`` with the banks' strays, four edges after it is registered at
+the port, as a bank's stray is.
 
 6.5 Bias flip sequence
 ----------------------
@@ -1054,7 +1069,8 @@ queue's order. In a burst or stream of three or more writes one cycle apart
 into an idle queue, the second write takes 14 cycles and the third and every
 later one 15, because the queue runs two cycles behind its ready events
 (section 8.1). Such writes are reported by the testbench and are not held to
-the limit.
+the limit. A stream into the queue granted last can be faster, because its
+nodes enter the look-ahead directly.
 
 9. Protocol Models
 ==================
@@ -1572,7 +1588,7 @@ No. Case                          Stimulus                                      
                                   look-ahead
 13  reused tail predecessor       a queue's tail predecessor granted and its entry reused    no skip row written for a node of another queue
                                   by another queue before the next enqueue into the first    (assertion)
-14  move on a row or enqueue edge queue A, holding one or two writes and getting more      queue order; every ``look_node`` belongs to
+14  move on a row or enqueue edge queue A, holding one or two writes and getting more        queue order; every ``look_node`` belongs to
                                   after, granted at offsets -2 to +3 around each row         ``look_queue`` (assertion)
                                   arrival of a streaming queue B, with and without an
                                   enqueue into B in the grant cycle
