@@ -503,10 +503,13 @@ No. Item                                                     State
 9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once
                                                              ``cmt_ready`` rises on full entries (bench
                                                              ``test=onebank``)
-10  wait of a head beside a stream in bank order             at most 15 cycles from ``d2h_valid`` to ``cmt_valid``
-                                                             (Interface Specification, section 4.3), reached in
-                                                             bench ``test=workload``, whose own check allows a
-                                                             longer wait
+10  wait of a head beside a stream in bank order             at most 19 cycles from ``d2h_valid`` to ``cmt_valid``
+                                                             (Interface Specification, section 4.3), reached by a
+                                                             write in the third cycle of a stream into a queue
+                                                             other than the one granted last. Bench
+                                                             ``test=workload`` checks its heads against that
+                                                             bound but sends none there, and no bound is stated
+                                                             beside heads of further queues
 11  pipeline model of consecutive grants                     not run (datasheet section 9.3)
 12  hand-off views                                           never built in a recorded run (section 8)
 13  IR sources at the top                                    sign-off feeds every M9 strap, not the bumps 40 um

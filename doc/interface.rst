@@ -144,10 +144,16 @@ A device-bias write into a slice with no other traffic has ``cmt_valid`` high
 cycles. In a stream of writes one cycle apart that starts in an idle queue,
 the first write takes 13 cycles, the second at most 14 and every later one
 at most 15. Section 8.4 of the datasheet gives the figures for a queue other
-than the one granted last. A write into a queue that holds no other write,
-beside the stream of one other queue at one write per cycle on lines whose
-banks run 0, 1, 2, 3, 0 and so on, has ``cmt_valid`` high at most 15 cycles
-after its ``d2h_valid`` while ``cmt_ready`` is high and no flip is busy.
+than the one granted last.
+
+A write accepted when every earlier write of its queue has been committed
+has ``cmt_valid`` high at most 19 cycles after the cycle of its
+``d2h_valid`` beside the stream of one other queue, whose writes come one per
+cycle except in this write's own cycle, on lines whose banks run 0, 1, 2, 3,
+0 and so on. The stream may start in any bank, and it may leave out the bank
+of the write's cycle. The bound holds while ``cmt_ready`` is high from the
+stream's first write on, no flip is busy and no third queue has a write that
+is not yet committed. Beside writes of further queues the wait can be longer.
 
 With ``cmt_ready`` high, device-bias writes to consecutive lines commit at
 one per cycle, in one queue as well as spread over several, because the

@@ -654,21 +654,50 @@ waiting head in a later turn. One queue alone never has a head candidate
 beside its own successor candidate, so no bank is marked and the queue keeps
 one write per cycle.
 
-Beside the stream of one other queue, a ready head is therefore granted at
-most four edges after the edge that registers its ready event: two edges
-when it meets no successor candidate, three when the successor pick displaces
-it from its picker, and four when it loses the grant to a successor
-candidate. The bound holds while its bank's model allows the read, a commit
-credit is free and no flip is between its broadcast and the last
-``flp_done``. Beside a stream in bank order at one write per cycle with
-``cmt_ready`` high, the first two conditions always hold. The stream reads
-each bank at most once in four grants, so the head's read meets at most one
+Beside the successor candidates of one other queue's stream, a ready head is
+therefore granted at most four edges after the edge that registers its ready
+event: two edges when it meets no successor candidate, three when the
+successor pick displaces it from its picker, and four when it loses the
+grant to a successor candidate. The bound holds while its bank's model
+allows the read, a commit credit is free and no flip is between its
+broadcast and the last ``flp_done``.
+
+A head candidate of the stream sets no mark. A stream into a queue other
+than the one granted last is a head candidate at its first three grants,
+which come two edges apart when its writes come one per cycle. At its first
+grant it is not the look-ahead queue and its successor is not its tail, so
+it offers no next node (section 6.2.3). That grant moves the look-ahead to
+it and starts a row read, and at its second grant the successor register
+still waits for that row (section 6.2.4), so the successor pick starts at
+the third. Each of these heads can lie in the bank after the last grant,
+which comes first in the rotation. The waiting head is a candidate only in
+every second cycle, because a candidate is left out of the pick of its own
+cycle. A head whose event comes after the stream's first event can
+therefore lose the grant to the stream's second and third heads and then to
+a successor candidate, and it is granted at most eight edges after the edge
+that registers its event. A head whose event comes before the stream's first
+event is granted two edges after its own event, since the stream has no
+candidate yet.
+
+Every grant of another queue moves the look-ahead away from the stream,
+which then starts again with head candidates. A head meets at most one such
+start when every earlier write of its own queue and every write of a third
+queue has left the commit port by the head's D2H edge, and no third queue
+sends a write before the head is granted. Such a write was granted at least
+eleven edges before the head's event, and the stream's three head grants
+after it are over by then.
+
+Beside a stream in bank order at one write per cycle with ``cmt_ready``
+high, the model and the credits never stop the head. The stream reads each
+bank at most once in four grants, so the head's read meets at most one
 waiting line, which has waited one edge, and the commit buffer's credits
-cover their loop (section 8.2). A write's ready event is registered five edges after its D2H
-edge, and its line is on the commit port in the sixth cycle after its grant
-edge (section 4.1), so at the ports the bound is 15 cycles from
-``d2h_valid`` to ``cmt_valid``, as the Interface Specification, section 4.3,
-states it.
+cover their loop (section 8.2). A write's ready event is registered five
+edges after its D2H edge, and its line is on the commit port in the sixth
+cycle after its grant edge (section 4.1), so at the ports the bound is 19
+cycles from ``d2h_valid`` to ``cmt_valid``, as the Interface Specification,
+section 4.3, states it. The bound does not cover a head beside a head of a
+third queue. That head can take the grant that a mark gave in the same bank,
+and its grant moves the look-ahead, so the second head can wait longer.
 
 6.2.3 Successor pick
 ~~~~~~~~~~~~~~~~~~~~
