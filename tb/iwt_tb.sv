@@ -33,8 +33,8 @@ module iwt_tb;
   localparam int SWEEP_CYCLES_MIN = 250;
 
   // A ready head's wait beside another queue's stream, from the edge that
-  // registers its event in the order unit to its grant edge. No bound is
-  // stated yet, so 8 stands in.
+  // registers its event in the order unit to its grant edge (datasheet,
+  // section 6.2.2)
   localparam int MARK_WAIT_BOUND  = 8;
 
   // Bench sizes

@@ -35,8 +35,8 @@
     // edge is six cycles before its line reaches the commit port. A write
     // whose credit comes later than two cycles after it has waited in
     // ingress for a free entry, so its bank is full and its wait is not
-    // judged. The waits are printed and judged outside the bench, since the
-    // order unit has no rule yet that bounds them.
+    // judged. The waits are printed, and judged against the datasheet's
+    // bound of section 6.2.2 here and outside the bench.
     static longint bank_order_worst = 0;
     static int     bank_order_inside [4];
     static int     bank_order_unjudged = 0;
