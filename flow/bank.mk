@@ -118,8 +118,10 @@ include flow/iwt_bank/detail.mk
 $(eval $(call content_stamp,bank-route,flow/iwt_bank/detail.mk flow/iwt_bank/route_fix.tcl flow/common/route_restarts.tcl))
 $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(STAMPS)/bank-route.sha
 	$(BANK_ORFS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) do-5_2_route
-	$(BANK_ORFS) NUM_CORES=$(BANK_ROUTE_FIX_THREADS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) ROUTE_FIX_RESTARTS=$(BANK_ROUTE_FIX_RESTARTS) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
+	if [ "$(BANK_ROUTE_FIX)" = 1 ]; then \
+	    $(BANK_ORFS) NUM_CORES=$(BANK_ROUTE_FIX_THREADS) DETAILED_ROUTE_END_ITERATION=$(BANK_DETAIL_ROUNDS) ROUTE_FIX_RESTARTS=$(BANK_ROUTE_FIX_RESTARTS) \
+	        run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix; \
+	fi
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
