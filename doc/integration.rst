@@ -434,7 +434,9 @@ The notes below apply to the views:
   (``set_timing_derate -late -cell_check``, and ``-early -cell_check`` on
   the view cells). The aged view takes its late cell delays 4% longer, on
   every cell at the slow and typical corners and on the clock network at
-  the fast corner;
+  the fast corner, and its check arcs hold those aged delays, so it is read
+  with the OCV derates alone (1.05 on delays and check arcs), and the fresh
+  view with the aged ones;
 - the top's views contain the bank's own views of the same corner;
 - the SDC files fix the port budgets on the mean arrival of the built tree,
   so they belong to that database alone;
