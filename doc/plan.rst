@@ -1337,11 +1337,11 @@ direction.
 The top is a near-square die with the four banks in its quadrants: banks 0
 and 1 in the south, placed R0, and banks 2 and 3 in the north, placed MX, so
 that every bank's port edge faces the spine. The core is two banks and a
-160 um vertical channel wide and two banks and a 150 um horizontal spine
-high, 422.0 by 406.6 um in a die of 424.2 by 408.8 um, an aspect of 1.04.
+160 um vertical channel wide and two banks and a 190 um horizontal spine
+high, 422.0 by 446.6 um in a die of 424.2 by 448.8 um, an aspect of 1.06.
 Ingress stands at the spine's west end beside the ``d2h_`` pins and the
 commit unit at its east end beside the ``cmt_`` pins, with the order unit
-at the centre of the cross. The two register files bound a band of 85 um at
+at the centre of the cross. The two register files bound a band of 130 um at
 the spine's middle, one in each half of the band, so that no vertical cut
 crosses both, and each stands at one end of the order unit's fence with its
 pin edge facing into the unit: the file of banks 2 and 3 at the west end,
@@ -1353,8 +1353,8 @@ centre of the cross, with the configuration pins west of it and the reset
 and scan pins east of it. Standard cells are placed only in the cross,
 which has rows throughout, because the 80 ps transition limit needs
 repeaters on every long net.
-The cross holds 101,266 um2 of rows, and the synthesized top's 11,571 um2
-of cells and taps fill 11.4% of them (run 52's floorplan). Because the spine
+The cross holds 118,129 um2 of rows, and the synthesized top's 11,869 um2
+of cells and taps fill 10.0% of them (run 56's floorplan). Because the spine
 and channel are sized by routing rather than by cell area, that figure is
 the top's starting utilization target, held within 2% by the cell check.
 
@@ -1364,17 +1364,17 @@ spine: the 512-bit line with its byte enables, address and tag from ingress
 to the two east banks, and the returns of the two west banks to the commit
 unit, about 640 nets each. Horizontal tracks on M4 and M6 (48 and 64 nm)
 give 36.5 tracks per um, 27.3 after the router's 25% adjustment, while M2
-serves the cells' pins. The order unit's fence is 71 um high, so a 150 um
-spine leaves 79 um above and below it, about 2,160 tracks, for the 1,300
-through nets. The channel carries only the snoop and configuration buses
+serves the cells' pins. The order unit's fence is about 126 um high, so a
+190 um spine leaves about 64 um above and below it, about 1,750 tracks, for
+the 1,300 through nets. The channel carries only the snoop and configuration buses
 between the banks, about 100 nets each, so its width is set by the order
 unit. The unit and its flip sequencer hold 5,653 um2 of cells in the top's
 synthesis with consecutive grants (``make top-synth``, its ``synth_stat``
-report), and about 5,970 um2 once their 4,378 flops are scan flops. With the
-two register files they need about 15,200 um2 at the fence density of 0.40,
-so the fence is about 214 um across at the band's 71 um. The exact width
-is computed at the floorplan from the netlist's cells by the same rule
-(``flow/iwt_top/order_area.tcl``).
+report), and about 5,990 um2 once their flops are scan flops. With the
+two register files they need about 19,300 um2 at the fence density of 0.32,
+so the fence is about 151 um across at its 126 um height, inside the
+channel. The exact width is computed at the floorplan from the netlist's
+cells by the same rule (``flow/iwt_top/order_area.tcl``).
 
 The 120 um channel was sized for the order unit of run 50, whose fence
 held 4,310 um2 of cells with the flip sequencer and was 156 um across. The
@@ -1384,7 +1384,13 @@ none of its cells stood in front of a bank's port edge. With the present order u
 after 15 rounds of the placed top's global route, against 280 for a 160 um
 channel with an 85 um band, whose fence of about 179 um reaches about 10 um
 past the channel at each end and leaves 32 um above and below it for the
-through nets (run 52). That is the outline now. The table
+through nets (run 52). Placed again with the snoop arbiter's change, that
+outline overflowed by 678 in global routing, almost all on the order unit's
+own nets inside its fence (run 54), and by 601 with the fence inside the
+channel on a 105 um band and a 170 um spine (run 55). The unit's own wiring
+at the fence density of 0.40 was the cause, so the fence was spread to
+0.32 on a 130 um band and a 190 um spine, which overflowed by 2 (run 56).
+That is the outline now. The table
 below gives the global-routing overflow of the placed top for the outlines
 that were tried with the order unit of run 50 (run 47).
 
@@ -1406,18 +1412,18 @@ register files stood against the banks' corners, and with the fence turned
 upright into the channel it lay at the north file beside bank 2's port
 edge.
 
-The order unit holds 48,133 of the top's 72,308 cells and 4,322 of its
-14,884 flops, because its compares against the four banks' ready events,
+The order unit holds 48,037 of the top's 74,109 cells and 4,322 of its
+15,144 flops, because its compares against the four banks' ready events,
 the state of 64 queues and the grant and release picks all reach every
-queue in one cycle. With buffers and ties aside the top has 64,868 cells,
-against the 104,000 planned and 156,000 allowed by sign-off's size check on
-that synthesis. Placed freely, the unit is
+queue in one cycle. With buffers and ties aside the top has 66,670 cells
+(run 54's synthesis), against the 104,000 planned and 156,000 allowed by
+sign-off's size check. Placed freely, the unit is
 spread along the spine among the ingress and commit datapaths, and its
 worst path carries 30 repeaters. It is therefore synthesized as a module of
 its own, with the flip sequencer whose broadcast register starts its event
 compare, and both are fenced during global placement in a box as high as
 the band between the register files and centred on the channel, sized for a
-cell density of 0.40. The
+cell density of 0.32. The
 fence is removed before legalisation, because repair buffers on nets through
 it belong to no group.
 

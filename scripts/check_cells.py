@@ -20,7 +20,7 @@ HOLD_LIMIT_PCT = 10.0
 # scan over the rows of the cross, whose size the routing demand sets.
 PLAN = {
     "iwt_bank": {"figure": "core", "scan": True, "plan_pct": 56.0},
-    "iwt_top":  {"figure": "rows", "scan": False, "plan_pct": 11.4},
+    "iwt_top":  {"figure": "rows", "scan": False, "plan_pct": 10.0},
 }
 TOLERANCE_PCT = 2.0
 

@@ -105,7 +105,7 @@ def test_floorplan_check_passes_good_top():
     assert "16 passed, 0 failed" in done.stdout, done.stdout
     assert "PASS aspect: die 374.92 by 399.60 um, aspect 1.066" in done.stdout
     assert "PASS pins/clk: at (187.536, 0.069), 0.070 um from (187.524, 0.000)" in done.stdout
-    assert "NOTE utilization: 38.4%" in done.stdout and "no target at this level" in done.stdout
+    assert "NOTE utilization: 34.9%" in done.stdout and "no target at this level" in done.stdout
 
 
 @pytest.mark.parametrize("case, failed, detail", [

@@ -67,9 +67,10 @@ set channel_gap 4.32
 # or cut_rows leaves a part row under the bank
 set side_gap [expr {ceil(2 * $::env(MACRO_ROWS_HALO_Y) / $row_height) * $row_height}]
 
-# The files bound a band of 75 um at the spine's middle, which holds the
-# order unit, so that the unit stays as compact as on the narrower spine
-set order_band [expr {[info exists ::env(TOP_ORDER_BAND)] ? $::env(TOP_ORDER_BAND) : 85.0}]
+# The files bound a band of 130 um at the spine's middle, which holds the
+# order unit's fence, so that the fence at its density fits inside the
+# channel (doc/plan.rst, section 10.2)
+set order_band [expr {[info exists ::env(TOP_ORDER_BAND)] ? $::env(TOP_ORDER_BAND) : 130.0}]
 set band_low  [expr {floor((($spine_low + $spine_high - $order_band) / 2 - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 set band_high [expr {$band_low + ceil($order_band / $row_height) * $row_height}]
 

@@ -5,9 +5,10 @@
 # The order unit and the flip sequencer, whose broadcast register starts
 # the unit's event compare, are fenced together (flow/iwt_top/fence.tcl).
 # At a density of 0.55 the fence overflowed global routing by 184,217, most
-# of it over the fence, so the unit is spread to 0.40.
+# of it over the fence, and at 0.40 the consecutive-grant unit still left
+# about 600 overflows on its own nets there, so it is spread to 0.32.
 set ::order_fenced {u_order/* u_flip_seq/*}
-set ::order_fence_density 0.40
+set ::order_fence_density 0.32
 
 # Standard cells of the fenced units, and their area in um2
 proc order_fence_members {} {

@@ -10,7 +10,7 @@ set row_height    0.270
 set core_margin   1.080
 # Spine and channel (doc/plan.rst, section 10.2); TOP_SPINE_HEIGHT and
 # TOP_CHANNEL_WIDTH in the environment override them for a floorplan trial
-set spine_height  [expr {[info exists ::env(TOP_SPINE_HEIGHT)] ? $::env(TOP_SPINE_HEIGHT) : 150.0}]
+set spine_height  [expr {[info exists ::env(TOP_SPINE_HEIGHT)] ? $::env(TOP_SPINE_HEIGHT) : 190.0}]
 set channel_width [expr {[info exists ::env(TOP_CHANNEL_WIDTH)] ? $::env(TOP_CHANNEL_WIDTH) : 160.0}]
 
 # Bank outline
