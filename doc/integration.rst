@@ -39,15 +39,12 @@ the cross. The outlines that matter to integration are listed below.
 ======================== ================ ================ ====== ===========================================
 Outline                  Bank die (um)    Top die (um)     Aspect Source
 ======================== ================ ================ ====== ===========================================
-current flow settings    131.004 x 128.25 384.21 x 408.78  1.06   plan value: the bank's ``DIE_AREA`` in
-                                                                  ``flow/iwt_bank/config.mk`` through
-                                                                  ``outline.tcl``; not yet built
-near-square, run 41 bank 126.36 x 123.66  374.92 x 399.60  1.07   run 47 (placement) and run 48 (clock tree)
+current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank routed in run 53, top placed in run 56
 last routed top          126.36 x 123.66  274.9 x 399.6    1.45   run 44, on a cross of 150 by 20 um
 ======================== ================ ================ ====== ===========================================
 
-On the current settings the spine runs from y = 129.33 to 279.45 um and the
-channel from x = 132.08 to 252.13 um of the die (plan values). The banks
+On the current settings the spine runs from y = 129.33 to 319.41 um and the
+channel from x = 132.16 to 292.18 um of the die (run 56). The banks
 stand as listed below, so that every bank's port edge faces the spine.
 ``scripts/check_floorplan.py`` holds the quadrants, the orientations and the
 pin edges in CI.
@@ -442,10 +439,10 @@ The notes below apply to the views:
   so they belong to that database alone;
 - the chain description of section 5 is not among the views.
 
-No run of ``runs/`` has built the views yet. The last routed databases are
-run 41's bank, which predates the bank's write buffer and its present
-outline, and run 44's top on the 275 by 400 um outline, so views built from
-a clean checkout would come from a new build of both levels.
+No run of ``runs/`` has built the views yet. The bank's last routed
+database is run 53's ECO stage, and no top on the current RTL has been
+routed, so views built from a clean checkout would come from a new build of
+both levels.
 
 9. Sign-off Status and Reported Figures
 =======================================

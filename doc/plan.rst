@@ -1338,7 +1338,7 @@ The top is a near-square die with the four banks in its quadrants: banks 0
 and 1 in the south, placed R0, and banks 2 and 3 in the north, placed MX, so
 that every bank's port edge faces the spine. The core is two banks and a
 160 um vertical channel wide and two banks and a 190 um horizontal spine
-high, 422.0 by 446.6 um in a die of 424.2 by 448.8 um, an aspect of 1.06.
+high, 422.0 by 446.6 um in a die of 424.2 by 448.7 um, an aspect of 1.06.
 Ingress stands at the spine's west end beside the ``d2h_`` pins and the
 commit unit at its east end beside the ``cmt_`` pins, with the order unit
 at the centre of the cross. The two register files bound a band of 130 um at

@@ -8,7 +8,7 @@ netlist and bank views from the floorplan with the fence density at 0.32
 (``flow/iwt_top/order_area.tcl``), the band of the register files at
 130 um and the spine at 190 um, so that the wider fence still fits inside
 the 160 um channel (``make top-congestion top-images``, six threads). The
-die is 424.2 by 448.8 um, an aspect of 1.06.
+die is 424.2 by 448.7 um, an aspect of 1.06.
 
 =================================== ================================ ================================
 Figure                              Run 54                           Run 56
