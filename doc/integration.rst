@@ -454,20 +454,21 @@ must be zero. The latest figures are listed below, at SS in ``func_aged``
 unless a corner is named.
 
 =================================== =========================== ============================= =======
-Figure                              Bank (run 41)               Top (run 44)                  Limit
+Figure                              Bank (run 53)               Top (run 44)                  Limit
 =================================== =========================== ============================= =======
-verdict                             OPEN                        OPEN                          PASS
-worst setup slack                   -11.2 ps est., 19           -560.5 ps est., 1,482         0 ps
-                                    endpoints                   endpoints
-worst hold slack                    +6.1 ps est.                -213.2 ps est.; -156.1 ps at  0 ps
+verdict                             FAIL, routed database       OPEN                          PASS
+                                    before the ECO
+worst setup slack                   -1.5 ps, 6 endpoints        -560.5 ps est., 1,482         0 ps
+                                                                endpoints
+worst hold slack                    +3.9 ps                     -213.2 ps est.; -156.1 ps at  0 ps
                                                                 FF
 flat timing across both levels      \-                          setup -560.5 ps, hold         0 ps
                                                                 -218.4 ps est.
-clock nets above the leaf level     16 of 215                   29 of 392                     0
+clock nets above the leaf level     not taken                   29 of 392                     0
 below their layers
-slew over 80 ps at SS               123 pins                    10,898 pins                   0
-SLVT share of cells                 4.8%                        15.3%                         35%
-hold-buffer share of cell area      5.1%                        2.6%                          10%
+slew over 80 ps at SS               52 pins                     10,898 pins                   0
+SLVT share of cells                 not taken                   15.3%                         35%
+hold-buffer share of cell area      not taken                   2.6%                          10%
 =================================== =========================== ============================= =======
 
 The bank's clock layers are M5 and M6 and the top's M6 and M7 (limits).
@@ -483,22 +484,21 @@ sign-off check stands in ``signoff/pending`` with its figure.
 === ======================================================== ====================================================
 No. Item                                                     State
 === ======================================================== ====================================================
-1   bank sign-off                                            setup -11.2 ps est. and slew at 123 pins, no repair
-                                                             after detailed routing (run 41)
-2   bank built from the current RTL                          the write buffer, the registered ``cfg_`` inputs
-                                                             and the return gate's registered reset term are in
-                                                             the RTL, and the 131.0 by 128.25 um outline in the
-                                                             flow, but no bank has been built from them
+1   bank sign-off                                            the ECO stage left 16 router markers below the north
+                                                             port row and did not finish; the routed database
+                                                             fails routing, drc, LVS, slack, clocks and
+                                                             electrical (run 53)
+2   bank built from the current RTL                          routed (run 53), with no final database
 3   top sign-off                                             open on equivalence, RTL, routing, IR, DRC, LVS,
                                                              slack, clocks, electrical and levels (run 44)
-4   top on the near-square outline                           placed (run 47) and taken through trial trees
-                                                             (run 48), never routed
+4   top on the current outline                               placed and routed globally with 2 overflows at
+                                                             -521.6 ps (run 56), never routed in detail
 5   clock insertion and skew                                 above 595 ps, 710 ps and 100 ps at both clocks
                                                              (section 3)
-6   clock nets below their layers                            16 in the bank, 29 at the top, against 0
+6   clock nets below their layers                            not taken on a current database; 29 at the top in
+                                                             run 44, against 0
 7   static IR drop at the top                                2.15% and 2.29% est. against 1.5% (run 44)
-8   top starting utilization                                 22.8% (run 44); no target is derived for the
-                                                             widened cross
+8   top starting utilization                                 10.0% against its 10.0% target (run 56)
 9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once
                                                              ``cmt_ready`` rises on full entries (bench
                                                              ``test=onebank``)
