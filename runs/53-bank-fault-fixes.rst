@@ -42,8 +42,8 @@ started again and went 3,733, 760, 679, 90, 20 and 16 over its six rounds.
 Its first repair round routed the 12 nets of the markers again and left 16,
 most of them end-of-line keep-out and spacing markers on M2 and M3 at x 29.6
 to 33.3 um, y 123.9 to 125.8 um, below the bank's north port row. The
-second repair round was still running when the working session ended, so
-the ECO stage wrote no database. The routed database's markers lie in the same rows as the ECO's, so the cause is local to those rows, and it is to be found there before the next ECO.
+second repair round routed 625 nets near the markers again and left 47,
+and the run was stopped in the third, so the ECO stage wrote no database. The routed database's markers lie in the same rows as the ECO's, so the cause is local to those rows, and it is to be found there before the next ECO.
 
 The sign-off command ran on the routed database before the ECO
 (``signoff run`` on a copy of ``signoff/iwt_bank.toml`` that names

@@ -105,7 +105,7 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 52  iwt_top  64      grt       \-      \-         \-    1,708    \-     \-           ``52-top-order-unit-outline.rst``
 53  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``53-bank-fault-fixes.rst``
 53  iwt_bank 64      route     -1.5    -4.1       +3.9  \-       47     \-           ``53-bank-fault-fixes.rst``
-53  iwt_bank 64      eco       +15.5   \-         +10.0 \-       16     \-           ``53-bank-fault-fixes.rst``
+53  iwt_bank 64      eco       +15.5   \-         +10.0 \-       47     \-           ``53-bank-fault-fixes.rst``
 54  iwt_top  64      placement -244.4  -110,072   +19.2 678      \-     10,950       ``54-top-congestion-located.rst``
 55  iwt_top  64      placement -280.7  \-         \-    601      \-     10,950       ``55-top-taller-band.rst``
 56  iwt_top  64      placement -521.6  -320,779   +19.2 2        \-     10,950       ``56-top-fence-density.rst``

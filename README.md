@@ -48,9 +48,9 @@ with its figure and run in `signoff/pending`.
 - Bank (run 53): the bank was built again with the derated check arcs
   and the 50 ps clock target and routed to 47 violations, setup -1.49 ps at
   SS in `func_aged` by the flow's timer. Its ECO stage left 16 router
-  markers below the north port row after its detailed route and first
-  repair round, and had written no database when the run was stopped,
-  so the bank has no sign-off run on its final database. The
+  markers below the north port row after its detailed route and 47
+  after its second repair round, and had written no database when the
+  run was stopped, so the bank has no sign-off run on its final database. The
   sign-off command on the routed database before the ECO fails routing
   (42 markers in 12 rule items), drc (2 M4 spacing markers in the 37 of
   182 windows it ran), LVS (8 shorts), slack (setup
