@@ -92,9 +92,9 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb $(STAMPS)/bank-plac
 bank-cts: $(BANK_RESULTS)/4_cts.odb
 
 include flow/iwt_bank/hold.mk
-$(eval $(call content_stamp,bank-cts,flow/iwt_bank/clock.tcl flow/iwt_bank/tree.tcl flow/iwt_bank/clock_repair.tcl flow/common/post_cts.tcl flow/common/scan_exceptions.tcl flow/common/setup.tcl flow/iwt_bank/hold.mk))
+$(eval $(call content_stamp,bank-cts,flow/iwt_bank/clock.tcl flow/iwt_bank/tree.tcl flow/iwt_bank/clock_repair.tcl flow/common/post_cts.tcl flow/common/hold_cells.tcl flow/common/scan_exceptions.tcl flow/common/setup.tcl flow/iwt_bank/hold.mk))
 $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(STAMPS)/bank-cts.sha
-	$(BANK_ORFS) HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) do-cts
+	$(BANK_ORFS) HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) HOLD_DELAY_CELLS='$(BANK_HOLD_DELAY_CELLS)' do-cts
 
 # ---------------------------------------------------------------------------
 # Routing, fill and GDS
@@ -106,9 +106,9 @@ bank-final: $(BANK_RESULTS)/6_final.odb
 bank-gds: $(BANK_RESULTS)/6_final.gds
 
 include flow/iwt_bank/route.mk
-$(eval $(call content_stamp,bank-grt,flow/common/routing.tcl flow/common/incremental_route.tcl flow/common/clock_route.py flow/iwt_bank/route.mk flow/iwt_bank/hold.mk))
+$(eval $(call content_stamp,bank-grt,flow/common/routing.tcl flow/common/incremental_route.tcl flow/common/hold_cells.tcl flow/common/clock_route.py flow/iwt_bank/route.mk flow/iwt_bank/hold.mk))
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb $(STAMPS)/bank-grt.sha
-	$(BANK_ORFS) GLOBAL_ROUTE_ARGS='$(BANK_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) \
+	$(BANK_ORFS) GLOBAL_ROUTE_ARGS='$(BANK_GLOBAL_ROUTE)' HOLD_SLACK_MARGIN=$(BANK_HOLD_MARGIN) HOLD_DELAY_CELLS='$(BANK_HOLD_DELAY_CELLS)' \
 	    PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/common/incremental_route.tcl \
 	    INCREMENTAL_ROUTE_ROUNDS=$(BANK_INCREMENTAL_ROUNDS) SKIP_ANTENNA_REPAIR=$(BANK_SKIP_ANTENNA_REPAIR) do-5_1_grt
 	$(BANK_ORFS) CLOCK_ROUTE_IN=$@ CLOCK_ROUTE_OUT=$@ CLOCK_ROUTE_LAYERS='$(BANK_CLOCK_LAYERS)' \
@@ -150,7 +150,7 @@ BANK_FINAL := $(BANK_ECO_RESULTS)
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
 include flow/iwt_bank/eco.mk
-$(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/iwt_bank/eco_route.tcl flow/common/route_restarts.tcl flow/iwt_bank/clock_repair.tcl \
+$(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/common/hold_cells.tcl flow/iwt_bank/eco_route.tcl flow/common/route_restarts.tcl flow/iwt_bank/clock_repair.tcl \
     flow/common/clock_route.py flow/iwt_bank/eco.mk flow/iwt_bank/hold.mk flow/iwt_bank/route.mk flow/iwt_bank/detail.mk))
 $(BANK_ECO_RESULTS)/6_eco_grt.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-eco.sha
 	mkdir -p $(BANK_ECO_RESULTS)
@@ -158,7 +158,7 @@ $(BANK_ECO_RESULTS)/6_eco_grt.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-ec
 	$(BANK_ORFS) FLOW_VARIANT=eco NUM_CORES=$(BANK_ECO_THREADS) SIGNOFF_MODE=func_aged \
 	    ECO_SOURCE=$(BANK_RESULTS)/6_final.odb ECO_SPEF=$(BANK_RESULTS)/6_final.spef \
 	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(BANK_ECO_CAP_MARGIN) \
-	    ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
+	    ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) HOLD_DELAY_CELLS='$(BANK_HOLD_DELAY_CELLS)' \
 	    ECO_GLOBAL_ROUTE='$(BANK_ECO_GLOBAL_ROUTE)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(BANK_ORFS) FLOW_VARIANT=eco CLOCK_ROUTE_IN=$@ CLOCK_ROUTE_OUT=$@ CLOCK_ROUTE_LAYERS='$(BANK_CLOCK_LAYERS)' \

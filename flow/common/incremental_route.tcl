@@ -45,3 +45,7 @@ proc ::estimate_parasitics {args} {
     ::flow_estimate_parasitics {*}$args
   }
 }
+
+# The stage's repair takes the kit's delay cells for hold where a level
+# names them (hold_cells.tcl)
+source [file join [file dirname [info script]] hold_cells.tcl]

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 source [file join [file dirname [info script]] scan_exceptions.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 
 repair_timing_helper
 detailed_placement

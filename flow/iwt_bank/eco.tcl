@@ -41,6 +41,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source [file join [file dirname [info script]] .. common routing.tcl]
 source [file join [file dirname [info script]] clock_repair.tcl]
+source [file join [file dirname [info script]] .. common hold_cells.tcl]
 
 report_worst_slack -max -digits 2
 report_tns -digits 2
@@ -123,7 +124,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 # Hold is repaired only where either corner reads less than the flow's margin
 report_worst_slack -min -digits 2
 if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    with_hold_delay_cells {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    }
 }
 
 report_worst_slack -max -digits 2

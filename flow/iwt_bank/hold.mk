@@ -10,3 +10,8 @@
 # parasitics or the flat timing across the levels find is left to the ECO
 # stage on the routed database.
 BANK_HOLD_MARGIN := 10
+
+# Hold repair takes the kit's delay cells, which the platform bars with its
+# weak cells (flow/common/hold_cells.tcl), in the tree, global-route and ECO
+# stages
+BANK_HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
