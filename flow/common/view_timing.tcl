@@ -15,8 +15,10 @@ set corner $::env(VIEW_CORNER)
 set name ${design}_$corner
 
 # The view's own mode: no derates, since the user's derates apply to the
-# view's arcs as to any other cell. The top's SDC drives every input from a
-# buffer, which write_timing_model would count into every arc, so its
+# view's delay arcs with -cell_delay and to its check arcs with -cell_check
+# (Kunzite-IWT Write-Ordering Slice: Integration Notes, section 8). The
+# top's SDC drives every input from a buffer, which write_timing_model
+# would count into every arc, so its
 # set_driving_cell is skipped here, as the bank's SDC skips its own in the
 # view mode. A set_drive 0 after the SDC gave a view that differs from one
 # read without a driving cell, so it does not stand in for this.
