@@ -222,9 +222,9 @@ of its own clock. They are listed below (datasheet section 2.2,
 ============= =========== ===================================== ========================== =======================
 Reset         Clock       Path inside the slice                 Effect                     Shortest pulse
 ============= =========== ===================================== ========================== =======================
-``rst_n``     ``clk``     two registers to the top's logic,     the top from the third     4 ``clk`` cycles
-                          one more to each bank's ``rst_n``     edge that samples it low,
-                                                                the banks one edge later
+``rst_n``     ``clk``     two register stages to the top's      the top from the third     4 ``clk`` cycles
+                          logic, one more to each bank's        edge that samples it low,
+                          ``rst_n``                             the banks one edge later
 ``cfg_rst_n`` ``cfg_clk`` none, straight to the configuration   from the first ``cfg_clk`` one ``cfg_clk`` edge
                           registers                             edge that samples it low
 ============= =========== ===================================== ========================== =======================
@@ -235,8 +235,8 @@ section 6. The points below concern the integrator:
 
 - at power-up ``clk`` must run and ``cfg_phase`` toggle while both resets
   are low, because ``cfg_rst_n`` acts only at a ``cfg_clk`` edge and the
-  ``cfg_phase`` register, like the reset tree's three registers, has no
-  reset of its own;
+  ``cfg_phase`` register, like the reset tree's registers, has no reset of
+  its own;
 - the top leaves reset at the second edge after the first edge that samples
   ``rst_n`` high, and the banks one edge later. The banks then clear their
   bias caches in 256 cycles, and the first ``d2h_credit`` is high in the

@@ -56,10 +56,36 @@ clock runs while the core is in reset.
 ----------
 
 Both resets are synchronous and active low. ``rst_n`` resets the ``clk``
-domain. It is registered twice at the top, and the second register drives the
-top's logic and, through one register for each bank, the four banks'
-``rst_n`` pins. ``cfg_rst_n`` resets the configuration domain alone. What each
-reset does alone is given in the Interface Specification, section 6.
+domain. It is registered twice at the top, in ``iwt_reset_tree``. The second
+stage holds one copy of the core reset for each group of registers, so that
+no single flop drives the reset across the die and each copy can be placed
+among its own registers. Every copy takes the first register's output at the
+same edge, so all groups enter and leave reset together. The copies are
+listed below.
+
+======================= ========================================================
+Copy                    Registers it resets
+======================= ========================================================
+``top_rst_n``           the top's bank status registers and ``bank_snoop_all``
+``ingress_rst_n``       ``u_ingress``
+``order_event_rst_n``   ``u_order``: ready events, their copies and the node
+                        ready bits
+``order_grant_rst_n``   ``u_order``: pickers, candidates, grant, write-buffer
+                        model, grants in flight and release
+``order_queue_rst_n``   ``u_order``: queue registers, update bits, look-ahead
+                        and link reads
+``commit_rst_n``        ``u_commit``
+``snoop_rst_n``         ``u_snoop_arb``
+``flip_rst_n``          ``u_flip_seq``
+``counters_rst_n``      ``u_counters``
+======================= ========================================================
+
+Each copy's register carries a keep attribute, because synthesis merges
+equal registers and would leave one flop for all of them. The banks take
+their reset one edge later, from a register on ``top_rst_n`` that drives the
+four banks' ``rst_n`` pins. ``cfg_rst_n`` resets the configuration domain
+alone. What each reset does alone is given in the Interface Specification,
+section 6.
 
 2.3 Modes
 ---------

@@ -4,7 +4,7 @@
 
 // Checks wait until the reset has been sampled low at four edges, the
 // shortest reset that the slice accepts, and then released. The reset tree's
-// three flops have no reset, so from an arbitrary start a reset input can
+// three stages have no reset, so from an arbitrary start a reset input can
 // read low at up to three edges, with high ones among them, before the first
 // reset arrives. A fourth low edge is therefore always part of a whole reset.
 module iwt_check_enable (

@@ -6,7 +6,11 @@ module iwt_order
   import iwt_pkg::*;
 (
   input  logic                             clk,
-  input  logic                             core_rst_n,
+
+  // Core reset copies of the ready events, the pickers and the lists
+  input  logic                             event_rst_n,
+  input  logic                             grant_rst_n,
+  input  logic                             queue_rst_n,
 
   // Enqueue and allocation from ingress
   input  logic                             enq_valid,
@@ -311,7 +315,7 @@ module iwt_order
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!event_rst_n) begin
       ready_valid_r <= '0;
     end
     else begin
@@ -329,7 +333,7 @@ module iwt_order
   assign ignore_next = flip_broadcast ? '1 : ignore & ~bank_done;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!event_rst_n) begin
       ignore <= '0;
     end
     else begin
@@ -361,7 +365,7 @@ module iwt_order
     logic [BANKS-1:0][ENTRY_W-1:0] entry;
 
     (* keep *) always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!event_rst_n) begin
         valid <= '0;
       end
       else begin
@@ -402,7 +406,7 @@ module iwt_order
   // Ready bit of every node, looked up when the node reaches the head or
   // successor register. An enqueue clears the bit of the node's last use.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || flip_broadcast) begin
+    if (!event_rst_n || flip_broadcast) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         node_ready[bank] <= '0;
       end
@@ -474,7 +478,7 @@ module iwt_order
   assign skip_write        = enq_valid && before_tail_live[enq_queue];
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!queue_rst_n) begin
       before_tail_valid <= '0;
     end
     else begin
@@ -535,7 +539,7 @@ module iwt_order
   // valid bits, and the pick starts from a register of its own queue in
   // place of the four valid bits' fan-out to every queue.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       candidate_any <= '0;
     end
     else begin
@@ -622,7 +626,7 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       candidate_valid     <= '0;
       candidate_successor <= '0;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -796,7 +800,7 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       bank_pointer    <= '0;
       ord_grant_valid <= '0;
       grant_valid     <= 1'b0;
@@ -824,7 +828,7 @@ module iwt_order
   // otherwise come first in every cycle and starve a ready head of another
   // queue.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || flip_broadcast) begin
+    if (!grant_rst_n || flip_broadcast) begin
       bank_marked <= '0;
     end
     else begin
@@ -851,7 +855,7 @@ module iwt_order
   // has waited three edges, so an age never passes 3.
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         model_count[bank] <= '0;
       end
@@ -891,7 +895,7 @@ module iwt_order
   assign updating_next = grant_onehot;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!queue_rst_n) begin
       offered      <= '0;
       updating     <= '0;
       update_ready <= 1'b0;
@@ -1027,7 +1031,7 @@ module iwt_order
   // move's values alone: no node, and its last known node the tail unless
   // the grant starts a read
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!queue_rst_n) begin
       look_queue <= '0;
       look_count <= '0;
       look_last  <= 1'b1;
@@ -1067,7 +1071,7 @@ module iwt_order
   // that a row arrives for, and that queue's tail as it stands in the
   // cycle in which the files read, are registered with the read.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!queue_rst_n) begin
       read_valid_a   <= 1'b0;
       read_valid_b   <= 1'b0;
       read_current_b <= 1'b0;
@@ -1161,7 +1165,7 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!queue_rst_n) begin
       head_valid   <= '0;
       head_ready   <= '0;
       succ_valid   <= '0;
@@ -1194,7 +1198,7 @@ module iwt_order
   // flight once the line of its last grant ticket has left. The queue takes
   // its ticket with its update.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       lines_in_flight <= '0;
       grant_ticket    <= '0;
       pop_ticket      <= '0;
@@ -1254,7 +1258,7 @@ module iwt_order
   // at an update and a queue in its update cycle does not request. The
   // picked queue is left out of the next pick.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       release_pick <= '0;
     end
     else begin
@@ -1277,7 +1281,7 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || flip_window) begin
+    if (!grant_rst_n || flip_window) begin
       release_sent <= '0;
     end
     else begin
@@ -1293,7 +1297,7 @@ module iwt_order
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || flip_window) begin
+    if (!grant_rst_n || flip_window) begin
       ord_release_valid <= '0;
     end
     else begin
@@ -1314,7 +1318,7 @@ module iwt_order
 
   iwt_check_enable u_check_enable (
     .clk    (clk),
-    .rst_n  (core_rst_n),
+    .rst_n  (grant_rst_n),
     .enable (check_enable)
   );
 
@@ -1355,7 +1359,7 @@ module iwt_order
   logic [BANKS-1:0] granted_bank;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       granted_bank <= '0;
     end
     else begin
@@ -1473,7 +1477,7 @@ module iwt_order
   logic [1:0]       model_late [2][BANKS];
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!grant_rst_n) begin
       write_late[0] <= '0;
       write_late[1] <= '0;
       read_late     <= '0;
@@ -1519,7 +1523,7 @@ module iwt_order
   int unsigned        shadow_granted  [QUEUES];
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!queue_rst_n) begin
       shadow_queued <= '0;
       for (int queue = 0; queue < QUEUES; queue++) begin
         shadow_enqueued[queue] <= 0;

@@ -61,7 +61,15 @@ module iwt_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  logic                           core_rst_n;
+  logic                           top_rst_n;
+  logic                           ingress_rst_n;
+  logic                           order_event_rst_n;
+  logic                           order_grant_rst_n;
+  logic                           order_queue_rst_n;
+  logic                           commit_rst_n;
+  logic                           snoop_rst_n;
+  logic                           flip_rst_n;
+  logic                           counters_rst_n;
   logic [BANKS-1:0]               bank_rst_n;
   logic                           cfg_clk;
 
@@ -154,10 +162,18 @@ module iwt_top
   // ==========================================================================
 
   iwt_reset_tree u_reset_tree (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_rst_n (core_rst_n),
-    .bank_rst_n (bank_rst_n)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .top_rst_n         (top_rst_n),
+    .ingress_rst_n     (ingress_rst_n),
+    .order_event_rst_n (order_event_rst_n),
+    .order_grant_rst_n (order_grant_rst_n),
+    .order_queue_rst_n (order_queue_rst_n),
+    .commit_rst_n      (commit_rst_n),
+    .snoop_rst_n       (snoop_rst_n),
+    .flip_rst_n        (flip_rst_n),
+    .counters_rst_n    (counters_rst_n),
+    .bank_rst_n        (bank_rst_n)
   );
 
   iwt_clock_divider u_clock_divider (
@@ -175,7 +191,7 @@ module iwt_top
   // of the channel to every bank, so it takes one register on the way. It
   // changes only by a register write, so the extra cycle is harmless.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!top_rst_n) begin
       bank_snoop_all <= '0;
     end
     else begin
@@ -184,7 +200,7 @@ module iwt_top
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!top_rst_n) begin
       ing_ready_r   <= '0;
       flp_done_r    <= '0;
       flp_refused_r <= '0;
@@ -208,7 +224,7 @@ module iwt_top
 
   iwt_ingress u_ingress (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (ingress_rst_n),
     .scan_en       (scan_en),
     .d2h_valid     (d2h_valid),
     .d2h_addr      (d2h_addr),
@@ -236,7 +252,9 @@ module iwt_top
 
   iwt_order u_order (
     .clk               (clk),
-    .core_rst_n        (core_rst_n),
+    .event_rst_n       (order_event_rst_n),
+    .grant_rst_n       (order_grant_rst_n),
+    .queue_rst_n       (order_queue_rst_n),
     .enq_valid         (enq_valid),
     .enq_node          (enq_node),
     .enq_queue         (enq_queue),
@@ -257,7 +275,7 @@ module iwt_top
 
   iwt_commit u_commit (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (commit_rst_n),
     .scan_en     (scan_en),
     .grant_valid (grant_valid),
     .grant_node  (grant_node),
@@ -287,7 +305,7 @@ module iwt_top
 
   iwt_snoop_arb u_snoop_arb (
     .clk             (clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (snoop_rst_n),
     .bank_req_valid  (bank_snp_valid),
     .bank_req_entry0 (bank_snp_entry[0]),
     .bank_req_entry1 (bank_snp_entry[1]),
@@ -313,7 +331,7 @@ module iwt_top
   // flip_settled is not used at this level
   iwt_flip_seq u_flip_seq (
     .clk              (clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (flip_rst_n),
     .core_ready       (core_ready),
     .flip_req         (flip_req),
     .flip_page        (flip_page),
@@ -338,7 +356,7 @@ module iwt_top
 
   iwt_counters u_counters (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (counters_rst_n),
     .event_credit (err_no_credit),
     .event_snoop  (|stray_snoop_r || arb_stray_r),
     .event_flip   (err_flip_refused),
