@@ -1587,6 +1587,22 @@
                low_cycles, pattern, outstanding, host_writes, first_send_after_reset);
     endtask
 
+    // rst_n in the flip window, falling delay cycles after FLIP_CMD is
+    // accepted. Over the sweep the reset reaches the top after the broadcast
+    // and the banks before their flp_done, which the bank reset then drops.
+    // Writes to all four banks must commit afterwards, so the order unit
+    // must drop no bank's ready events after the reset.
+    static task reset_in_flip_window(int delay, logic [33:0] page);
+      start_flip(page, 1'b1, OKAY);
+      wait_cycles(delay);
+      core_reset(4);
+      wait_core_ready();
+      for (int bank = 0; bank < 4; bank++)
+        for (int index = 0; index < 4; index++)
+          send(bank_line(page, 2'(bank), index), 6'(4 * bank + index), random_byte_enables());
+      drain(2000);
+    endtask
+
     static task test_resets();
       logic [31:0] page_low;
       logic [31:0] page_high;
@@ -1736,6 +1752,8 @@
       wait_cycles(400);
       stop_generator();
       drain(2000);
+      for (int delay = 0; delay < 16; delay++)
+        reset_in_flip_window(delay, 34'h703);
 
       // rst_n alone with lines in flight and waiting
       snoop_delay_min = 5;
