@@ -39,7 +39,7 @@ the cross. The outlines that matter to integration are listed below.
 ======================== ================ ================ ====== ===========================================
 Outline                  Bank die (um)    Top die (um)     Aspect Source
 ======================== ================ ================ ====== ===========================================
-current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank routed in run 53, top placed in run 56
+current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank routed in run 57, top placed in run 58
 last routed top          126.36 x 123.66  274.9 x 399.6    1.45   run 44, on a cross of 150 by 20 um
 ======================== ================ ================ ====== ===========================================
 
@@ -491,8 +491,8 @@ No. Item                                                     State
 2   bank built from the current RTL                          routed (run 53), with no final database
 3   top sign-off                                             open on equivalence, RTL, routing, IR, DRC, LVS,
                                                              slack, clocks, electrical and levels (run 44)
-4   top on the current outline                               placed and routed globally with 2 overflows at
-                                                             -521.6 ps (run 56), never routed in detail
+4   top on the current outline                               placed and routed globally with 1 overflow at
+                                                             -428.1 ps (run 58), never routed in detail
 5   clock insertion and skew                                 above 595 ps, 710 ps and 100 ps at both clocks
                                                              (section 3)
 6   clock nets below their layers                            not taken on a current database; 29 at the top in

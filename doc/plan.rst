@@ -1438,11 +1438,11 @@ register files stood against the banks' corners, and with the fence turned
 upright into the channel it lay at the north file beside bank 2's port
 edge.
 
-The order unit holds 48,037 of the top's 74,109 cells and 4,322 of its
-15,144 flops, because its compares against the four banks' ready events,
+The order unit holds 47,664 of the top's 73,603 cells and 4,322 of its
+15,152 flops, because its compares against the four banks' ready events,
 the state of 64 queues and the grant and release picks all reach every
-queue in one cycle. With buffers and ties aside the top has 66,670 cells
-(run 54's synthesis), against the 104,000 planned and 156,000 allowed by
+queue in one cycle. With buffers and ties aside the top has 66,211 cells
+(run 58's synthesis), against the 104,000 planned and 156,000 allowed by
 sign-off's size check. Placed freely, the unit is
 spread along the spine among the ingress and commit datapaths, and its
 worst path carries 30 repeaters. It is therefore synthesized as a module of

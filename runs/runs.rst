@@ -109,4 +109,6 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 54  iwt_top  64      placement -244.4  -110,072   +19.2 678      \-     10,950       ``54-top-congestion-located.rst``
 55  iwt_top  64      placement -280.7  \-         \-    601      \-     10,950       ``55-top-taller-band.rst``
 56  iwt_top  64      placement -521.6  -320,779   +19.2 2        \-     10,950       ``56-top-fence-density.rst``
+57  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``57-bank-delay-cells.rst``
+58  iwt_top  64      placement -428.1  -143,396   \-    1        \-     10,898       ``58-top-reset-copies.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

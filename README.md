@@ -8,10 +8,10 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after placement](runs/pictures/top_run56.png)
+![Top level after placement](runs/pictures/top_run58.png)
 
 The picture is the flow's own view of `iwt_top` after placement on the
-current outline (run 56): the four banks in the quadrants, the spine across
+current outline (run 58): the four banks in the quadrants, the spine across
 the middle with the ingress unit at its west end and the commit unit at its
 east end, and the order unit's fence in the channel at the centre, between
 its two link register files. `runs/pictures/bank_run53.png` shows the bank
@@ -23,7 +23,7 @@ The design is **not signed off** at either level. Each open item is listed
 with its figure and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
-  branch coverage is 100% at both levels (top 1,347 lines and 472
+  branch coverage is 100% at both levels (top 1,356 lines and 472
   branches, bank 313 and 105), and mutants are caught 26 of 30 (control
   20 of 20) at the top and 30 of 30 (20 of 20) at the bank. The four
   surviving top mutants cannot be seen at the ports under the interface
@@ -59,13 +59,19 @@ with its figure and run in `signoff/pending`.
   electrical (52 pins over 80 ps at SS, worst 162.6 ps at `scan_out[2]`),
   and passes the other 21 checks, IR among them. The bank's last whole
   sign-off of the product database remains run 41's.
-- Top (runs 54 to 56): the current RTL places at -244.4 ps with ideal
-  clocks (run 54). Global routing of the placement overflowed by 678 on the
-  previous outline, almost all on the order unit's own nets inside its
-  fence (run 54), and by 601 with a taller band (run 55). Run 56 spreads
-  the unit to a fence density of 0.32 on a 190 um spine: global routing of that placement overflows by 2, but it places at -521.6 ps, worst in the order unit's release pick, so the order unit's one-cycle loops are the top's next cause to mend. No
-  tree, detailed route or sign-off has been run on the current RTL, so the
-  top's last whole sign-off remains run 44's, on the previous order unit.
+- Core reset: the top's core reset is nine registers on one stage, one
+  for each group of registers (three in the order unit), in place of one
+  register that drove about 15,000 synchronous resets across the die. The
+  bench's `resets` run fails when any one copy is held high.
+- Top (run 58): the current RTL places at -428.1 ps with ideal clocks
+  (TNS -143,396 ps, against -521.6 ps and -320,779 ps with the single reset
+  register in run 56), and global routing of the placement overflows by 1
+  inside the order unit's fence. The worst path runs from the ingress
+  unit's `enq_queue` register into the write port of the order unit's link
+  file, and the order unit's one-cycle loops over the 64 queues are the
+  top's next cause to mend. No tree, detailed route or sign-off has been
+  run on the current RTL, so the top's last whole sign-off remains run
+  44's, on the previous order unit.
 - Acceptance (Statement of Work: Kunzite-IWT Long-Life Closure, section
   Hand-over and acceptance): not met. Neither level signs off under the
   aged set-up. The clock-layer count has not been taken on a final database of either level in this state of the design.
@@ -84,9 +90,9 @@ section Targets, and the figures from the runs named in the last column
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
 | One queue into one bank, released | 500 writes per kcycle | 491.0 (missed) | bench `test=onebank`, same run |
 | Bank cells at synthesis | about 26,000 | 30,030 (28,008 without buffers and ties, within sign-off's 52,000) | sign-off size check, current RTL |
-| Top cells at synthesis | 104,000 in the locked limits | 74,109 (order unit 48,037) | top synthesis of run 54, current RTL |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -244.4 ps (missed) | run 54, ideal clocks |
-| Top global-route overflow | 0 | 2 on the current outline (run 56); 678 on the previous one (run 54) | runs 54 to 56, placement only |
+| Top cells at synthesis | 104,000 in the locked limits | 73,603 (order unit 47,664) | top synthesis of run 58, current RTL |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -428.1 ps (missed) | run 58, ideal clocks |
+| Top global-route overflow | 0 | 1 on the current outline (run 58) | run 58, placement only |
 | Bank routed setup and hold, all modes | 0 ps | setup -1.5 ps at SS in `func_aged` (6 endpoints), hold +3.9 ps, on the routed database before the ECO (missed) | sign-off slack on run 53's routed database; the ECO database was not finished |
 | Bank clock slew | 50 ps | 67.7 ps at one lockup latch's clock pin at TT, all others within (missed); the ECO's own repair left 7 nets over its 45 ps target | sign-off clocks on run 53's routed database; run 53's ECO log |
 | Clock nets above the leaf below their layers | 0 | not taken on run 53; top not measured on the current RTL | `scripts/check_clocks.py layers` |
