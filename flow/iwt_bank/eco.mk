@@ -17,8 +17,12 @@ BANK_ECO_CAP_MARGIN  := 10
 # two-corner session reads the port paths better than sign-off
 BANK_ECO_SETUP_MARGIN := 5
 
-# Hold keeps the flow's own margin (flow/iwt_bank/hold.mk)
-BANK_ECO_HOLD_MARGIN := $(BANK_HOLD_MARGIN)
+# Hold is repaired to 5 ps, half the flow's margin, which leaves room for
+# flat timing across the levels (4 to 6 ps worse than the bank alone). In
+# run 57 the routed bank met hold at sign-off, and repair to the flow's
+# 10 ps put 334 buffers among routed cells, whose detailed route then
+# stopped at 1,237 violations.
+BANK_ECO_HOLD_MARGIN := 5
 
 # ---------------------------------------------------------------------------
 # Routing
