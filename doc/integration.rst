@@ -440,7 +440,7 @@ The notes below apply to the views:
 - the chain description of section 5 is not among the views.
 
 No run of ``runs/`` has built the views yet. The bank's last routed
-database is run 53's ECO stage, and no top on the current RTL has been
+database is run 57's, before its ECO stage, and no top on the current RTL has been
 routed, so views built from a clean checkout would come from a new build of
 both levels.
 
@@ -454,19 +454,19 @@ must be zero. The latest figures are listed below, at SS in ``func_aged``
 unless a corner is named.
 
 =================================== =========================== ============================= =======
-Figure                              Bank (run 53)               Top (run 44)                  Limit
+Figure                              Bank (run 57)               Top (run 44)                  Limit
 =================================== =========================== ============================= =======
 verdict                             FAIL, routed database       OPEN                          PASS
                                     before the ECO
-worst setup slack                   -1.5 ps, 6 endpoints        -560.5 ps est., 1,482         0 ps
+worst setup slack                   -3.9 ps, 10 endpoints       -560.5 ps est., 1,482         0 ps
                                                                 endpoints
-worst hold slack                    +3.9 ps                     -213.2 ps est.; -156.1 ps at  0 ps
+worst hold slack                    met                         -213.2 ps est.; -156.1 ps at  0 ps
                                                                 FF
 flat timing across both levels      \-                          setup -560.5 ps, hold         0 ps
                                                                 -218.4 ps est.
 clock nets above the leaf level     not taken                   29 of 392                     0
 below their layers
-slew over 80 ps at SS               52 pins                     10,898 pins                   0
+slew over 80 ps at SS               26 pins                     10,898 pins                   0
 SLVT share of cells                 not taken                   15.3%                         35%
 hold-buffer share of cell area      not taken                   2.6%                          10%
 =================================== =========================== ============================= =======
@@ -484,11 +484,10 @@ sign-off check stands in ``signoff/pending`` with its figure.
 === ======================================================== ====================================================
 No. Item                                                     State
 === ======================================================== ====================================================
-1   bank sign-off                                            the ECO stage left 16 router markers below the north
-                                                             port row and did not finish; the routed database
-                                                             fails routing, drc, LVS, slack, clocks and
-                                                             electrical (run 53)
-2   bank built from the current RTL                          routed (run 53), with no final database
+1   bank sign-off                                            the ECO stage did not finish; the routed database
+                                                             fails routing (4 markers), slack, clocks and
+                                                             electrical (run 57)
+2   bank built from the current RTL                          routed (run 57), with no final database
 3   top sign-off                                             open on equivalence, RTL, routing, IR, DRC, LVS,
                                                              slack, clocks, electrical and levels (run 44)
 4   top on the current outline                               placed and routed globally with 1 overflow at

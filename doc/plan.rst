@@ -1600,6 +1600,14 @@ input or ``scan_out`` are then given nine periods of setup in the flow's
 repairs, which matches the 10 ns shift clock of the sign-off modes. The
 sign-off constraints carry no such exception.
 
+Hold is repaired with the kit's delay cells HB1xp67 to HB4xp67, which the
+platform's dont-use list bars with its weak cells and which the flow frees
+for hold repair alone. HB4xp67 gives 38.5 ps at FF for 0.102 um2, where a
+BUFx2 gives 14.4 ps for 0.073 um2, so the bank's inputs, which are timed for
+hold from the mean clock arrival, take about a third as many cells under
+the port row (run 57). The bank repairs hold to 10 ps past zero through
+global routing and to 5 ps in its ECO stage on the routed database.
+
 12.2 Bench cases for consecutive grants
 ---------------------------------------
 

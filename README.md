@@ -14,8 +14,8 @@ The picture is the flow's own view of `iwt_top` after placement on the
 current outline (run 58): the four banks in the quadrants, the spine across
 the middle with the ingress unit at its west end and the commit unit at its
 east end, and the order unit's fence in the channel at the centre, between
-its two link register files. `runs/pictures/bank_run53.png` shows the bank
-after detailed routing (run 53). No top on the current RTL has been routed.
+its two link register files. `runs/pictures/bank_run57.png` shows the bank
+after detailed routing, with its fill (run 57). No top on the current RTL has been routed.
 
 ## Status
 
@@ -45,20 +45,19 @@ with its figure and run in `signoff/pending`.
 - Clock slew: the bank's ECO stage repairs every clock net to the 50 ps
   clock transition less its 10% margin, and the tree report counts every
   tree pin against 50 ps.
-- Bank (run 53): the bank was built again with the derated check arcs
-  and the 50 ps clock target and routed to 47 violations, setup -1.49 ps at
-  SS in `func_aged` by the flow's timer. Its ECO stage left 16 router
-  markers below the north port row after its detailed route and 47
-  after its second repair round, and had written no database when the
-  run was stopped, so the bank has no sign-off run on its final database. The
-  sign-off command on the routed database before the ECO fails routing
-  (42 markers in 12 rule items), drc (2 M4 spacing markers in the 37 of
-  182 windows it ran), LVS (8 shorts), slack (setup
-  -1.5 ps at 6 of 14,842 endpoints; hold met in every mode, +3.9 ps),
-  clocks (67.7 ps at one lockup latch's clock pin at TT against 50 ps) and
-  electrical (52 pins over 80 ps at SS, worst 162.6 ps at `scan_out[2]`),
-  and passes the other 21 checks, IR among them. The bank's last whole
-  sign-off of the product database remains run 41's.
+- Bank (run 57): hold repair now takes the kit's delay cells, which
+  emptied the rows under the north port row where run 53's markers lay
+  (95% of their area filled before, 60% now). The bank routed to 4
+  violations at one spot, setup -3.88 ps at SS in `func_aged` by the
+  flow's timer. The sign-off command on that routed database fails
+  routing (the 4 markers), slack (setup -3.9 ps at 10 of 14,842
+  endpoints; hold met in every mode), clocks (60.6 ps at one lockup
+  latch's clock pin at TT against 50 ps) and electrical (26 pins over
+  80 ps at SS, worst 141.8 ps at `scan_out[2]`), and passes the other 23
+  checks, drc, LVS and IR among them. The ECO stage, which repairs these
+  on the routed database, has no finished database (run 57), so the bank
+  has no sign-off run on its final database, and its last whole sign-off
+  remains run 41's.
 - Core reset: the top's core reset is nine registers on one stage, one
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
@@ -93,12 +92,12 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | 104,000 in the locked limits | 73,603 (order unit 47,664) | top synthesis of run 58, current RTL |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -428.1 ps (missed) | run 58, ideal clocks |
 | Top global-route overflow | 0 | 1 on the current outline (run 58) | run 58, placement only |
-| Bank routed setup and hold, all modes | 0 ps | setup -1.5 ps at SS in `func_aged` (6 endpoints), hold +3.9 ps, on the routed database before the ECO (missed) | sign-off slack on run 53's routed database; the ECO database was not finished |
-| Bank clock slew | 50 ps | 67.7 ps at one lockup latch's clock pin at TT, all others within (missed); the ECO's own repair left 7 nets over its 45 ps target | sign-off clocks on run 53's routed database; run 53's ECO log |
-| Clock nets above the leaf below their layers | 0 | not taken on run 53; top not measured on the current RTL | `scripts/check_clocks.py layers` |
-| Static IR drop | 0.5% bank, 1.5% top | bank passes (run 53, routed database before the ECO); top not measured on the current RTL | sign-off ir |
+| Bank routed setup and hold, all modes | 0 ps | setup -3.9 ps at SS in `func_aged` (10 endpoints), hold met, on the routed database before the ECO (missed) | sign-off slack on run 57's routed database |
+| Bank clock slew | 50 ps | 60.6 ps at one lockup latch's clock pin at TT, all others within (missed) | sign-off clocks on run 57's routed database |
+| Clock nets above the leaf below their layers | 0 | not taken on run 57; top not measured on the current RTL | `scripts/check_clocks.py layers` |
+| Static IR drop | 0.5% bank, 1.5% top | bank passes (run 57, routed database before the ECO); top not measured on the current RTL | sign-off ir |
 | SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank not taken on run 53 | `scripts/check_cells.py` |
-| Hold-buffer area | at most 10% | not taken on a final database of run 53 | `scripts/check_cells.py` |
+| Hold-buffer area | at most 10% | not taken on a final database of run 57 | `scripts/check_cells.py` |
 | Top starting utilization | 10.0% (datasheet 10.2) | 10.0% (11,869 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, run 56 floorplan |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank, current RTL |
