@@ -439,10 +439,9 @@ The notes below apply to the views:
   so they belong to that database alone;
 - the chain description of section 5 is not among the views.
 
-No run of ``runs/`` has built the views yet. The bank's last routed
-database is run 57's, before its ECO stage, and no top on the current RTL has been
-routed, so views built from a clean checkout would come from a new build of
-both levels.
+The bank's views were built from its final database, run 57's ECO stage.
+No top on the current RTL has been routed, so the top's views would come
+from a new build of the top.
 
 9. Sign-off Status and Reported Figures
 =======================================
@@ -456,19 +455,18 @@ unless a corner is named.
 =================================== =========================== ============================= =======
 Figure                              Bank (run 57)               Top (run 44)                  Limit
 =================================== =========================== ============================= =======
-verdict                             FAIL, routed database       OPEN                          PASS
-                                    before the ECO
-worst setup slack                   -3.9 ps, 10 endpoints       -560.5 ps est., 1,482         0 ps
+verdict                             FAIL, ECO database          OPEN                          PASS
+worst setup slack                   -17.7 ps, 29 endpoints      -560.5 ps est., 1,482         0 ps
                                                                 endpoints
-worst hold slack                    met                         -213.2 ps est.; -156.1 ps at  0 ps
+worst hold slack                    -3.2 ps at FF               -213.2 ps est.; -156.1 ps at  0 ps
                                                                 FF
 flat timing across both levels      \-                          setup -560.5 ps, hold         0 ps
                                                                 -218.4 ps est.
-clock nets above the leaf level     not taken                   29 of 392                     0
+clock nets above the leaf level     5 of 255                    29 of 392                     0
 below their layers
-slew over 80 ps at SS               26 pins                     10,898 pins                   0
-SLVT share of cells                 not taken                   15.3%                         35%
-hold-buffer share of cell area      not taken                   2.6%                          10%
+slew over 80 ps at SS               11 pins                     10,898 pins                   0
+SLVT share of cells                 7.9%                        15.3%                         35%
+hold-buffer share of cell area      3.0%                        2.6%                          10%
 =================================== =========================== ============================= =======
 
 The bank's clock layers are M5 and M6 and the top's M6 and M7 (limits).
@@ -484,10 +482,9 @@ sign-off check stands in ``signoff/pending`` with its figure.
 === ======================================================== ====================================================
 No. Item                                                     State
 === ======================================================== ====================================================
-1   bank sign-off                                            the ECO stage did not finish; the routed database
-                                                             fails routing (4 markers), slack, clocks and
-                                                             electrical (run 57)
-2   bank built from the current RTL                          routed (run 57), with no final database
+1   bank sign-off                                            the final database routes clean and fails slack,
+                                                             clocks and electrical (run 57)
+2   bank built from the current RTL                          final database and views (run 57)
 3   top sign-off                                             open on equivalence, RTL, routing, IR, DRC, LVS,
                                                              slack, clocks, electrical and levels (run 44)
 4   top on the current outline                               placed and routed globally with 1 overflow at

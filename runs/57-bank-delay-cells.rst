@@ -77,11 +77,39 @@ across the levels (4 to 6 ps worse than the bank alone).
 
 The second ECO stage, with hold repaired to 5 ps, changed 253 cells: the
 same clock repair, 101 slew buffers in 96 nets and 139 hold buffers, to
-setup +10.57 ps and hold +5.08 ps by its own estimate. Its detailed route
-had not finished when this record was written, so run 57 has no ECO
-database and no sign-off on one. The layout picture is
-``runs/pictures/bank_run57.png`` (the routed database before the ECO
-stage, with its fill).
+setup +10.57 ps and hold +5.08 ps by its own estimate on global routes. Its
+detailed route went 2,887, 620, 523, 29, 1 and 0 over its six rounds with no
+DRT-1231 stop. The sign-off command on that database, the bank's final one
+(``signoff run signoff/iwt_bank.toml --record``), ends FAIL with 23 checks
+passed:
 
-Not run: the sign-off command and the own checks on an ECO database, and
-the bank's views from run 57.
+=================================== ====================================================
+Check                               ECO database
+=================================== ====================================================
+routing                             clean; fails only because the pending row for the
+                                    4 markers before the ECO no longer matches
+slack                               setup -17.7 ps in ``func_aged`` at SS, 29 of 14,842
+                                    endpoints, 346.3 ps in all; hold -3.2 ps at FF in
+                                    ``func_aged`` and ``shift_aged``, 8 endpoints
+                                    (``b0_data[244]`` into ``b1_data[244]``)
+clocks                              60.1 ps at ``scan_lockup_1_10/CLK`` at TT
+electrical                          11 pins over 80 ps at SS, 9 at TT, 1 at FF, worst
+                                    156.0 ps at ``scan_out[2]``
+drc, lvs, equiv, ir, gatesim, power pass
+=================================== ====================================================
+
+The ECO's repairs were judged on global-route parasitics for the nets it
+changed, and the extracted database reads 28 ps worse in setup and 8 ps
+worse in hold than that estimate. The lockup latch's clock pin and
+``scan_out[2]`` were left by both ECO stages.
+
+The own checks on the final database: SLVT share 7.9%, hold buffers 1,995
+cells and 3.0% of cell area, starting utilization 56.0%, all within their
+limits; 5 of 255 clock nets above the leaf level lie below M5 and M6 (worst
+``clknet_2_3_0_b1_clk``, 21.5 um), against 0; the eight scan chains shift
+with no mismatch in simulation of the final netlist. The bank's views of
+the three corners were written from the final database, each in a session
+of its own. The layout picture is ``runs/pictures/bank_run57.png`` (the
+routed database before the ECO stage, with its fill).
+
+Not run: the top on these views.

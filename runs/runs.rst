@@ -111,5 +111,6 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 56  iwt_top  64      placement -521.6  -320,779   +19.2 2        \-     10,950       ``56-top-fence-density.rst``
 57  iwt_bank 64      grt       \-      \-         \-    0        \-     \-           ``57-bank-delay-cells.rst``
 57  iwt_bank 64      route     -3.9    -25.4      +0.7  \-       4      6,550        ``57-bank-delay-cells.rst``
+57  iwt_bank 64      eco       -17.7   -346.3     -3.2  \-       0      6,573        ``57-bank-delay-cells.rst``
 58  iwt_top  64      placement -428.1  -143,396   \-    1        \-     10,898       ``58-top-reset-copies.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

@@ -1,26 +1,47 @@
 name,figure,value
-iwt_bank,bench_cycles,14747
+iwt_bank,bench_bank_order_single_queue_writes_per_kcycle,1000
+iwt_bank,bench_bank_order_wait_bound_edges,8
+iwt_bank,bench_bank_order_wait_edges,4
+iwt_bank,bench_burst_first_latency_cycles,13
+iwt_bank,bench_burst_second_latency_cycles,14
+iwt_bank,bench_burst_third_latency_cycles,15
+iwt_bank,bench_cycles,60103
 iwt_bank,bench_device_latency_cycles,13
 iwt_bank,bench_device_writes_per_kcycle,1000
+iwt_bank,bench_flip_stream_positions,12
+iwt_bank,bench_four_queue_window_cycles,10000
+iwt_bank,bench_four_queue_writes_per_kcycle,1000
 iwt_bank,bench_host_bound_per_kcycle,1000
 iwt_bank,bench_host_writes_per_kcycle,1000
+iwt_bank,bench_onebank_picker_turns,68
+iwt_bank,bench_onebank_release_writes_per_kcycle,491
 iwt_bank,bench_onebank_writes_per_kcycle,500
-iwt_bank,bench_random_writes_per_kcycle,911.3
-iwt_bank,bench_single_queue_writes_per_kcycle,442.5
+iwt_bank,bench_pair_first_latency_cycles,13
+iwt_bank,bench_pair_second_latency_cycles,13
+iwt_bank,bench_queue_turns_longest_run,6
+iwt_bank,bench_random_single_queue_writes_per_kcycle,965.2
+iwt_bank,bench_random_writes_per_kcycle,896.3
+iwt_bank,bench_single_queue_window_cycles,10000
+iwt_bank,bench_single_queue_writes_per_kcycle,1000
+iwt_bank,bench_stream_beside_enqueue_run,14
+iwt_bank,bench_three_queue_window_cycles,10000
+iwt_bank,bench_three_queue_writes_per_kcycle,1000
+iwt_bank,bench_two_queue_window_cycles,10000
+iwt_bank,bench_two_queue_writes_per_kcycle,1000
 iwt_bank,bench_window_end_ns,13190.9
 iwt_bank,bench_window_start_ns,2080.9
-iwt_bank,cell_area_um2,5735.76
-iwt_bank,core_area_um2,15090.3
-iwt_bank,die_area_um2,15625.7
+iwt_bank,cell_area_um2,6522.95
+iwt_bank,core_area_um2,16245.9
+iwt_bank,die_area_um2,16801.3
 iwt_bank,excepted_endpoints,0
 iwt_bank,exceptions,1
-iwt_bank,hold_slack_ns,0.006079
+iwt_bank,hold_slack_ns,-0.00319
 iwt_bank,period_ns,1.111
-iwt_bank,power_mw,42.8718
-iwt_bank,setup_slack_ns,-0.011154
-iwt_bank,synth_cells,26084
-iwt_bank,timed_endpoints,52472
-iwt_bank,wire_length_um,426592
+iwt_bank,power_mw,44.6111
+iwt_bank,setup_slack_ns,-0.017679
+iwt_bank,synth_cells,30030
+iwt_bank,timed_endpoints,62204
+iwt_bank,wire_length_um,468974
 iwt_top,bench_cycles,14747
 iwt_top,bench_device_latency_cycles,13
 iwt_top,bench_device_writes_per_kcycle,1000

@@ -54,10 +54,16 @@ with its figure and run in `signoff/pending`.
   endpoints; hold met in every mode), clocks (60.6 ps at one lockup
   latch's clock pin at TT against 50 ps) and electrical (26 pins over
   80 ps at SS, worst 141.8 ps at `scan_out[2]`), and passes the other 23
-  checks, drc, LVS and IR among them. The ECO stage, which repairs these
-  on the routed database, has no finished database (run 57), so the bank
-  has no sign-off run on its final database, and its last whole sign-off
-  remains run 41's.
+  checks, drc, LVS and IR among them. The ECO stage then routed its 253
+  changed cells clean, and the sign-off command on that final database
+  (run 57) passes 23 checks, routing, drc, LVS, IR, equivalence and gate
+  simulation among them, and stays open on slack (setup -17.7 ps at 29
+  endpoints and hold -3.2 ps at FF at 8, where the ECO's own estimate had
+  read +10.6 and +5.1 ps), clocks (60.1 ps at the same lockup latch pin)
+  and electrical (11 pins over 80 ps at SS, worst 156.0 ps at
+  `scan_out[2]`). Five clock nets above the leaf lie below the clock
+  layers. The scan chains shift clean in simulation of the final netlist,
+  and the views of all three corners were written from it.
 - Core reset: the top's core reset is nine registers on one stage, one
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
@@ -92,12 +98,12 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | 104,000 in the locked limits | 73,603 (order unit 47,664) | top synthesis of run 58, current RTL |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -428.1 ps (missed) | run 58, ideal clocks |
 | Top global-route overflow | 0 | 1 on the current outline (run 58) | run 58, placement only |
-| Bank routed setup and hold, all modes | 0 ps | setup -3.9 ps at SS in `func_aged` (10 endpoints), hold met, on the routed database before the ECO (missed) | sign-off slack on run 57's routed database |
-| Bank clock slew | 50 ps | 60.6 ps at one lockup latch's clock pin at TT, all others within (missed) | sign-off clocks on run 57's routed database |
-| Clock nets above the leaf below their layers | 0 | not taken on run 57; top not measured on the current RTL | `scripts/check_clocks.py layers` |
-| Static IR drop | 0.5% bank, 1.5% top | bank passes (run 57, routed database before the ECO); top not measured on the current RTL | sign-off ir |
-| SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank not taken on run 53 | `scripts/check_cells.py` |
-| Hold-buffer area | at most 10% | not taken on a final database of run 57 | `scripts/check_cells.py` |
+| Bank routed setup and hold, all modes | 0 ps | setup -17.7 ps at SS in `func_aged` (29 endpoints), hold -3.2 ps at FF (8 endpoints) (missed) | sign-off slack on run 57's ECO database |
+| Bank clock slew | 50 ps | 60.1 ps at one lockup latch's clock pin at TT, all others within (missed) | sign-off clocks on run 57's ECO database |
+| Clock nets above the leaf below their layers | 0 | bank 5 of 255 (missed, run 57); top not measured on the current RTL | `scripts/check_clocks.py layers` |
+| Static IR drop | 0.5% bank, 1.5% top | bank passes (run 57, ECO database); top not measured on the current RTL | sign-off ir |
+| SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank 7.9% (run 57) | `scripts/check_cells.py` |
+| Hold-buffer area | at most 10% | bank 3.0% (1,995 buffers, run 57); top not measured on the current RTL | `scripts/check_cells.py` |
 | Top starting utilization | 10.0% (datasheet 10.2) | 10.0% (11,869 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, run 56 floorplan |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank, current RTL |
