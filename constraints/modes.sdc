@@ -38,10 +38,11 @@ set clk_period [expr {$shift ? 10000.0 : 1111.0}]
 # Derates
 # ---------------------------------------------------------------------------
 
-# A bank's timing view is written without derates. The mode that reads it
-# derates its delay arcs as any other cell's, and its check arcs by the
-# check derates below, since a view's setup and hold arcs hold the bank's
-# own path from the input to its register and the bank's clock.
+# A timing view is written without derates on its delay arcs, which the
+# mode derates as any cell's. Its check arcs hold the view's own clock
+# insertion and data paths already derated for this reading (Kunzite-IWT
+# Write-Ordering Slice: Integration Notes, section 8), so they take the
+# check derates below as any cell's.
 if {$mode eq "view"} {
     return
 }
@@ -69,17 +70,11 @@ foreach view $::grade::typical_views {
     }
 }
 
-# Check arcs. -cell_delay leaves setup and hold arcs as the Liberty gives
-# them, so they take derates of their own. A setup arc is scaled by the
-# late derate of its cell's delays. The late check derate scales setup
-# arcs and the early one hold arcs. A bank view's hold arc is mostly the
-# bank's own clock insertion, which the early delay derate would shrink,
-# so it is scaled by the late derate of the clock network instead: OCV,
-# and aging wherever the mode ages the clock (func_aged and shift_aged at
-# both corners). The kit's cells and the SRAM views keep their
-# characterized hold times, which are not a path.
+# Check arcs
+# -cell_delay leaves setup and hold arcs as the Liberty gives them. Setup
+# arcs take the late derate of the cells' delays, and hold arcs keep their
+# characterized value.
 set check_late [expr {$aged && $role ne "fast" ? $::grade::aged_late : $::grade::ocv_late}]
-set check_clock [expr {$aged ? $::grade::aged_late : $::grade::ocv_late}]
 set_timing_derate -late -cell_check $check_late
 foreach view $::grade::typical_views {
     set cells [get_lib_cells -quiet */$view]
@@ -88,9 +83,5 @@ foreach view $::grade::typical_views {
     }
 }
 set_timing_derate -early -cell_check 1.0
-set partitions [get_lib_cells -quiet */iwt_bank]
-if {[llength $partitions]} {
-    set_timing_derate -early -cell_check $check_clock $partitions
-}
 
 set_max_transition $::grade::max_transition [current_design]

@@ -407,8 +407,8 @@ File                                        Count Script                   Conte
 ``LEVEL.v``                                 1     ``view_abstract.tcl``    netlist without taps, fill and other cells
                                                                            that have no signal pin
 ``LEVEL_CORNER.spef``                       3     ``view_parasitics.tcl``  slow, typical and fast
-``LEVEL_CORNER.lib``                        3     ``view_timing.tcl``      timing model without derates, clock
-                                                                           latency counted into the arcs
+``LEVEL_CORNER.lib``                        3     ``view_timing.tcl``      timing model, delay arcs without derates,
+                                                                           check arcs derated (see below)
 ``LEVEL_CORNER_aged.lib``                   3     ``view_timing.tcl``      the same with the 4% aging derate
 ``LEVEL_MODE_CORNER.sdc``                   8     ``view_constraints.tcl`` the four modes at slow and fast, as the
                                                                            timer reads them on the built tree
@@ -418,22 +418,25 @@ The notes below apply to the views:
 
 - the kit's extraction rules hold one model, so the three SPEF files of a
   level carry the same parasitics;
-- the bank's and the slice's Liberty views are written without derates.
-  The mode that reads them derates their delay arcs like any cell's
-  (``-cell_delay``) and their check arcs with check derates of the grade
-  (datasheet section 2.4). A setup arc takes the late derate of the cell's
-  delays (1.05, or 1.09 with aging at the slow corner). A partition view's
-  hold arc takes the late derate of the clock network (1.05, or 1.09 in the
-  aged modes), because it holds mostly the partition's own clock insertion,
-  which the early delay derate would shrink. The kit's cells and the SRAM
-  views keep their characterized hold times. An integrator who reads the
-  slice's views must apply the same check derates
-  (``set_timing_derate -late -cell_check``, and ``-early -cell_check`` on
-  the view cells). The aged view takes its late cell delays 4% longer, on
-  every cell at the slow and typical corners and on the clock network at
-  the fast corner, and its check arcs hold those aged delays, so it is read
-  with the OCV derates alone (1.05 on delays and check arcs), and the fresh
-  view with the aged ones;
+- the delay arcs of the bank's and the slice's Liberty views carry no
+  derate. The reading mode derates them like any cell's delays
+  (``-cell_delay``), and the aged view's late delays are 4% longer already,
+  on every cell at the slow and typical corners and on the clock network at
+  the fast corner, so the aged view is read with the OCV derates alone and
+  the fresh view with the aged ones;
+- the check arcs of a view hold the level's own data path to each register
+  and the level's own clock insertion to it, already derated as the grade
+  times them in ``func_aged``. The data path takes the early derate (0.95)
+  in a hold arc. The insertion is counted early (0.95) in a setup arc and
+  late (1.09) in a hold arc, and a setup arc is written so that the reader's
+  late check derate (1.09 at SS and TT and 1.05 at FF for the fresh view,
+  1.05 for the aged view) brings it to the grade's figure. A view is
+  therefore read with ``set_timing_derate -late -cell_check`` at that value
+  and ``-early -cell_check 1.0``, as every cell of the kit, and needs no
+  check derate of its own. Each latency carries a guard of 1 ps. Through a
+  view, no input reads more slack than flat timing of the same level in
+  either mode at SS or FF, and in ``func`` the views read up to about
+  0.04 of the insertion less, since their check arcs are aged;
 - the top's views contain the bank's own views of the same corner;
 - the SDC files fix the port budgets on the mean arrival of the built tree,
   so they belong to that database alone;

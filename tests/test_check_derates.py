@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# test_check_derates.py : the modes derate a bank view's check arcs
+# test_check_derates.py : check derates of the modes on a view
 # ---------------------------------------------------------------------------
 
 import os
@@ -29,14 +29,15 @@ def required(mode, role):
 
 
 # Setup arcs take the late derate of the cells' delays, with aging at the
-# slow corner; hold arcs of a partition view take the clock network's late
-# derate, with aging in every aged mode
+# slow corner, and hold arcs keep their value, as every cell's. A view's
+# check arcs already carry its own clock insertion and data paths derated
+# for this reading.
 @pytest.mark.parametrize("mode, role, setup, hold", [
-    ("func", "slow", 1111 - 500 * 1.05, 10 * 1.05),
-    ("func", "fast", 1111 - 500 * 1.05, 10 * 1.05),
-    ("func_aged", "slow", 1111 - 500 * 1.09, 10 * 1.09),
-    ("func_aged", "fast", 1111 - 500 * 1.05, 10 * 1.09),
-    ("shift_aged", "slow", 10000 - 500 * 1.09, 10 * 1.09),
+    ("func", "slow", 1111 - 500 * 1.05, 10),
+    ("func", "fast", 1111 - 500 * 1.05, 10),
+    ("func_aged", "slow", 1111 - 500 * 1.09, 10),
+    ("func_aged", "fast", 1111 - 500 * 1.05, 10),
+    ("shift_aged", "slow", 10000 - 500 * 1.09, 10),
 ])
 def test_view_check_arcs_are_derated(mode, role, setup, hold):
     setup_required, hold_required = required(mode, role)

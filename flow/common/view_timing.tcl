@@ -15,10 +15,9 @@ set corner $::env(VIEW_CORNER)
 set name ${design}_$corner
 
 # The view's own mode: no derates, since the user's derates apply to the
-# view's delay arcs with -cell_delay and to its check arcs with -cell_check
-# (Kunzite-IWT Write-Ordering Slice: Integration Notes, section 8). The
-# top's SDC drives every input from a buffer, which write_timing_model
-# would count into every arc, so its
+# view's delay arcs with -cell_delay (Kunzite-IWT Write-Ordering Slice:
+# Integration Notes, section 8). The top's SDC drives every input from a
+# buffer, which write_timing_model would count into every arc, so its
 # set_driving_cell is skipped here, as the bank's SDC skips its own in the
 # view mode. A set_drive 0 after the SDC gave a view that differs from one
 # read without a driving cell, so it does not stand in for this.
@@ -47,7 +46,8 @@ set_propagated_clock [all_clocks]
 # the slow and typical corners and the clock network at the fast one, as
 # the aged modes derate them. A bank instance carries the bank's aged view
 # of the same corner and is left as it is.
-if {$::env(VIEW_AGED)} {
+proc age_view {sdf} {
+    global corner name
     set aging [expr {1.0 + $::grade::aged_late - $::grade::ocv_late}]
     set listing [open $::env(VIEW_WORK)/$name.cells w]
     foreach instance [get_cells *] {
@@ -67,13 +67,19 @@ if {$::env(VIEW_AGED)} {
     }
     close $listing
 
-    write_sdf -digits 6 -no_timestamp $::env(VIEW_WORK)/$name.sdf
-    puts [exec python3 flow/common/age_sdf.py $::env(VIEW_WORK)/$name.sdf $::env(VIEW_WORK)/${name}_aged.sdf \
-              --factor $aging --cells $::env(VIEW_WORK)/$name.cells]
-    read_sdf $::env(VIEW_WORK)/${name}_aged.sdf
-    append name _aged
+    set aged [file rootname $sdf]_aged.sdf
+    puts [exec python3 flow/common/age_sdf.py $sdf $aged --factor $aging --cells $::env(VIEW_WORK)/$name.cells]
+    read_sdf $aged
+    return $aged
 }
 
-# write_timing_model counts the source latency into the arcs
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
+# The check arcs carry the grade's derates, for a reader who applies the
+# aged derates to the fresh view and the OCV derates alone to the aged one
+source flow/common/view_checks.tcl
+set age {}
+if {$::env(VIEW_AGED)} {
+    set age age_view
+    append name _aged
+}
+view_checks::write_view $name $::env(VIEW_DIR)/$name.lib $::env(VIEW_WORK)/$name \
+    {*}[view_checks::derates $corner $::env(VIEW_AGED)] $::env(VIEW_LIBS) $age

@@ -35,6 +35,7 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-# write_timing_model counts the source latency into the arcs
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name iwt_bank_$corner $out_dir/iwt_bank_$corner.lib
+# The check arcs carry the grade's derates of the top's func_aged reading
+source flow/common/view_checks.tcl
+view_checks::write_view iwt_bank_$corner $out_dir/iwt_bank_$corner.lib $out_dir/work_$corner \
+    {*}[view_checks::derates $corner 0] $::env(ABSTRACT_LIBS)
