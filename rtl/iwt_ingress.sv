@@ -39,6 +39,7 @@ module iwt_ingress
   output logic                 enq_valid,
   output logic [NODE_W-1:0]    enq_node,
   output logic [QUEUE_W-1:0]   enq_queue,
+  output logic [QUEUE_W-1:0]   enq_queue_next,
 
   output logic                 err_no_credit
 );
@@ -253,5 +254,9 @@ module iwt_ingress
 
   assign enq_node  = {alloc_bank, ing_entry};
   assign enq_queue = ing_queue;
+
+  // Queue of the oldest write, which an allocation in this cycle puts on
+  // enq_queue at the next edge
+  assign enq_queue_next = head_write.queue_id;
 
 endmodule

@@ -16,6 +16,7 @@ module iwt_order
   input  logic                             enq_valid,
   input  logic [NODE_W-1:0]                enq_node,
   input  logic [QUEUE_W-1:0]               enq_queue,
+  input  logic [QUEUE_W-1:0]               enq_queue_next,
   input  logic [BANKS-1:0]                 alloc_valid,
 
   // Ready events from the banks, registered here
@@ -83,6 +84,8 @@ module iwt_order
   logic [QUEUES-1:0]             event_match [BANKS];
   logic [QUEUES-1:0]             head_hit;
   logic [QUEUES-1:0]             queue_enqueue;
+  logic [QUEUES-1:0]             enq_onehot;
+  logic                          enq_same;
   logic [QUEUES-1:0]             queue_arrive;
   logic [QUEUES-1:0]             queue_empty;
 
@@ -452,12 +455,22 @@ module iwt_order
     .read_pair    (skip_pair)
   );
 
-  // Queues named by this cycle's enqueue
-  always_comb begin
+  // The enqueue's queue as a one-hot, and the write port's rows, are
+  // registered one edge ahead from the ingress unit's oldest write. They are
+  // loaded in every cycle and used only under enq_valid, when they equal
+  // the decode of enq_queue and that queue's tail registers. enq_queue so
+  // reaches neither the link files nor the enables of the tail registers.
+  assign enq_same = enq_valid && enq_queue == enq_queue_next;
+
+  always_ff @(posedge clk) begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      queue_enqueue[queue] = enq_valid && enq_queue == QUEUE_W'(queue);
+      enq_onehot[queue] <= enq_queue_next == QUEUE_W'(queue);
     end
+    write_tail        <= enq_same ? enq_node : tail_node[enq_queue_next];
+    write_before_tail <= enq_same ? tail_node[enq_queue_next] : before_tail_node[enq_queue_next];
   end
+
+  assign queue_enqueue = enq_onehot & {QUEUES{enq_valid}};
 
   // A queue takes an enqueue as empty when its only node was granted at the
   // last edge, and the tail's predecessor is no longer followed once it is
@@ -472,10 +485,8 @@ module iwt_order
 
   // An enqueue writes the next row of the old tail and the skip row of the
   // node before it
-  assign write_tail        = tail_node[enq_queue];
-  assign write_before_tail = before_tail_node[enq_queue];
-  assign next_write        = enq_valid && !queue_empty[enq_queue];
-  assign skip_write        = enq_valid && before_tail_live[enq_queue];
+  assign next_write = enq_valid && |(enq_onehot & ~queue_empty);
+  assign skip_write = enq_valid && |(enq_onehot & before_tail_live);
 
   always_ff @(posedge clk) begin
     if (!queue_rst_n) begin
@@ -1382,6 +1393,15 @@ module iwt_order
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!(|(release_pick & release_sent)));
+    end
+  end
+
+  // The registered enqueue one-hot and write rows equal their direct forms
+  always_ff @(posedge clk) begin
+    if (check_enable && enq_valid) begin
+      assert (enq_onehot == QUEUES'(1) << enq_queue);
+      assert (write_tail == tail_node[enq_queue]);
+      assert (write_before_tail == before_tail_node[enq_queue]);
     end
   end
 

@@ -112,6 +112,7 @@ module iwt_top
   logic                           enq_valid;
   logic [NODE_W-1:0]              enq_node;
   logic [QUEUE_W-1:0]             enq_queue;
+  logic [QUEUE_W-1:0]             enq_queue_next;
   logic                           err_no_credit;
 
   // Order unit
@@ -223,31 +224,32 @@ module iwt_top
   // ==========================================================================
 
   iwt_ingress u_ingress (
-    .clk           (clk),
-    .core_rst_n    (ingress_rst_n),
-    .scan_en       (scan_en),
-    .d2h_valid     (d2h_valid),
-    .d2h_addr      (d2h_addr),
-    .d2h_be        (d2h_be),
-    .d2h_data      (d2h_data),
-    .d2h_queue     (d2h_queue),
-    .d2h_tag       (d2h_tag),
-    .d2h_credit    (d2h_credit),
-    .core_ready    (core_ready),
-    .ingress_stop  (ingress_stop),
-    .free_valid    (free_valid),
-    .free_node     (free_node),
-    .ing_valid     (ing_valid),
-    .ing_entry     (ing_entry),
-    .ing_addr      (ing_addr),
-    .ing_be        (ing_be),
-    .ing_data      (ing_data),
-    .ing_queue     (ing_queue),
-    .ing_tag       (ing_tag),
-    .enq_valid     (enq_valid),
-    .enq_node      (enq_node),
-    .enq_queue     (enq_queue),
-    .err_no_credit (err_no_credit)
+    .clk            (clk),
+    .core_rst_n     (ingress_rst_n),
+    .scan_en        (scan_en),
+    .d2h_valid      (d2h_valid),
+    .d2h_addr       (d2h_addr),
+    .d2h_be         (d2h_be),
+    .d2h_data       (d2h_data),
+    .d2h_queue      (d2h_queue),
+    .d2h_tag        (d2h_tag),
+    .d2h_credit     (d2h_credit),
+    .core_ready     (core_ready),
+    .ingress_stop   (ingress_stop),
+    .free_valid     (free_valid),
+    .free_node      (free_node),
+    .ing_valid      (ing_valid),
+    .ing_entry      (ing_entry),
+    .ing_addr       (ing_addr),
+    .ing_be         (ing_be),
+    .ing_data       (ing_data),
+    .ing_queue      (ing_queue),
+    .ing_tag        (ing_tag),
+    .enq_valid      (enq_valid),
+    .enq_node       (enq_node),
+    .enq_queue      (enq_queue),
+    .enq_queue_next (enq_queue_next),
+    .err_no_credit  (err_no_credit)
   );
 
   iwt_order u_order (
@@ -258,6 +260,7 @@ module iwt_top
     .enq_valid         (enq_valid),
     .enq_node          (enq_node),
     .enq_queue         (enq_queue),
+    .enq_queue_next    (enq_queue_next),
     .alloc_valid       (ing_valid),
     .ready_valid       (bank_ready_valid),
     .ready_entry       (bank_ready_entry),
