@@ -98,6 +98,7 @@ module iwt_order
   logic                          update_ready;
   logic                          update_ready_next;
   logic                          update_event;
+  logic [BANKS-1:0]              next_event;
 
   // Look-ahead of the queue granted last
   logic [QUEUE_W-1:0]            look_queue;
@@ -256,10 +257,6 @@ module iwt_order
       end
     end
     return {found[0], index[0]};
-  endfunction
-
-  function automatic logic [QUEUES-1:0] queues_above(input logic [QUEUE_W-1:0] queue);
-    return ({QUEUES{1'b1}} << queue) << 1;
   endfunction
 
   function automatic logic [BANK_W-1:0] bank_of(input logic [NODE_W-1:0] node);
@@ -567,8 +564,8 @@ module iwt_order
 
   // Events are not compared against the successor register, so the node
   // that becomes the head at the update takes its ready bit from the grant
-  // cycle and this cycle's events
-  assign update_event = event_hit(event_valid, ready_entry_r, update_node);
+  // cycle and this cycle's events. The compare with this cycle's events is
+  // made in the grant cycle and registered as update_event (queue update).
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
@@ -597,19 +594,33 @@ module iwt_order
   end
 
   // The queues above the last choice come first, then all queues in order.
-  // The queue number comes from the index tree, and the one-hot is decoded
-  // from the number.
+  // The queue number comes from the index tree. The one-hot and the next
+  // mask come from prefix ORs of both rounds beside it, and the round is
+  // selected last.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [ROUND_W:0] lowest;
+      logic [ROUND_W:0]  lowest;
+      logic [QUEUES-1:0] masked;
+      logic [QUEUES-1:0] masked_above;
+      logic [QUEUES-1:0] request_above;
       for (int queue = 0; queue < QUEUES; queue++) begin
         pick_request[bank][queue] = offer_valid[queue] && bank_of(offer_node[queue]) == BANK_W'(bank);
       end
-      lowest             = lowest_index({pick_request[bank], pick_request[bank] & rotate_mask[bank]});
-      ready_found[bank]  = lowest[ROUND_W];
-      ready_queue[bank]  = lowest[QUEUE_W-1:0];
-      ready_onehot[bank] = ready_found[bank] ? QUEUES'(1) << ready_queue[bank] : '0;
-      rotate_next[bank]  = queues_above(ready_queue[bank]);
+      masked            = pick_request[bank] & rotate_mask[bank];
+      lowest            = lowest_index({pick_request[bank], masked});
+      ready_found[bank] = lowest[ROUND_W];
+      ready_queue[bank] = lowest[QUEUE_W-1:0];
+
+      masked_above  = above_lowest(masked);
+      request_above = above_lowest(pick_request[bank]);
+      if (|masked) begin
+        ready_onehot[bank] = masked & ~masked_above;
+        rotate_next[bank]  = masked_above;
+      end
+      else begin
+        ready_onehot[bank] = pick_request[bank] & ~request_above;
+        rotate_next[bank]  = request_above;
+      end
 
       event_found[bank] = |event_offer[bank];
       event_queue[bank] = '0;
@@ -804,9 +815,15 @@ module iwt_order
   // a grant in the next cycle, unless a bank is marked
   assign successor_pick = grant_fire && grant_offer && !(|bank_marked);
 
+  // Each candidate's offer is sorted by the bank of its node ahead of the
+  // grant, so that the grant selects the successor's bank directly
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      successor_here[bank] = successor_pick && bank_of(grant_offer_node) == BANK_W'(bank);
+      logic [BANKS-1:0] offer_here;
+      for (int source = 0; source < BANKS; source++) begin
+        offer_here[source] = candidate_offer[source] && bank_of(candidate_offer_node[source]) == BANK_W'(bank);
+      end
+      successor_here[bank] = |(grant_bank & offer_here) && !(|bank_marked);
     end
   end
 
@@ -921,6 +938,25 @@ module iwt_order
   always_ff @(posedge clk) begin
     update_node   <= grant_next;
     update_ticket <= grant_ticket;
+  end
+
+  // Event of the update cycle for the node that becomes the head, compared
+  // in the grant cycle with the events that the event registers load, one
+  // compare for each candidate's next node. It equals the compare of
+  // update_node with the registered events whenever a queue updates.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      next_event[bank] = event_hit(ready_valid & ~ignore_next, ready_entry, candidate_next[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!event_rst_n) begin
+      update_event <= 1'b0;
+    end
+    else begin
+      update_event <= |(grant_bank & next_event);
+    end
   end
 
   // ==========================================================================
@@ -1340,6 +1376,22 @@ module iwt_order
       assert (!(read_from_grant && read_from_look));
       for (int bank = 0; bank < BANKS; bank++) begin
         assert ($onehot0(event_match[bank]));
+      end
+    end
+  end
+
+  // The registered event of the update cycle equals its direct compare
+  always_ff @(posedge clk) begin
+    if (check_enable && updating != '0) begin
+      assert (update_event == event_hit(event_valid, ready_entry_r, update_node));
+    end
+  end
+
+  // The successor pick lands in the bank of the granted candidate's offer
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (successor_here[bank] == (successor_pick && bank_of(grant_offer_node) == BANK_W'(bank)));
       end
     end
   end
