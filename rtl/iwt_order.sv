@@ -512,11 +512,23 @@ module iwt_order
 
   // Row data, one edge after the read. The next node is always valid, and
   // the skip node unless the next one was the tail when the files read.
+  // Both byte lanes are compared with the tail, and the byte select picks
+  // the result, so the compares do not wait for the select.
+  logic next_tail_low;
+  logic next_tail_high;
+  logic skip_tail_low;
+  logic skip_tail_high;
+
+  assign next_tail_low  = next_pair[NODE_W-1:0] == read_tail_b;
+  assign next_tail_high = next_pair[2*NODE_W-1:NODE_W] == read_tail_b;
+  assign skip_tail_low  = skip_pair[NODE_W-1:0] == read_tail_b;
+  assign skip_tail_high = skip_pair[2*NODE_W-1:NODE_W] == read_tail_b;
+
   assign row_next       = read_byte_b ? next_pair[2*NODE_W-1:NODE_W] : next_pair[NODE_W-1:0];
   assign row_skip       = read_byte_b ? skip_pair[2*NODE_W-1:NODE_W] : skip_pair[NODE_W-1:0];
-  assign row_skip_valid = row_next != read_tail_b;
+  assign row_skip_valid = !(read_byte_b ? next_tail_high : next_tail_low);
   assign row_next_last  = !row_skip_valid && !read_enqueue_b;
-  assign row_tail       = (!row_skip_valid || row_skip == read_tail_b)
+  assign row_tail       = (!row_skip_valid || (read_byte_b ? skip_tail_high : skip_tail_low))
                        && !read_enqueue_b
                        && !(enq_valid && enq_queue == read_queue_b);
   assign row_current    = read_valid_b && read_current_b;
@@ -1054,17 +1066,18 @@ module iwt_order
     look_count_next = count;
     look_last_next  = last;
 
-    // Last known node after this edge
-    if (count != '0) begin
-      look_known_next = nodes[0];
-      for (int index = 1; index < LOOK_NODES; index++) begin
-        if (COUNT_W'(index + 1) == count) begin
-          look_known_next = nodes[index];
-        end
-      end
+    // Last known node after this edge: the enqueue or the row if either
+    // joins, else the last node held. A row always finds room, and a row
+    // fills the successor register only when no node is held, so the row's
+    // last node is known without the count.
+    if (enqueue_into_look) begin
+      look_known_next = enq_node;
     end
-    else if (row_fills_succ) begin
-      look_known_next = row_next;
+    else if (row_current) begin
+      look_known_next = row_skip_valid ? row_skip : row_next;
+    end
+    else if (look_count != '0) begin
+      look_known_next = look_node[look_count - COUNT_W'(1)];
     end
     else if (look_updating) begin
       look_known_next = look_node[0];
@@ -1521,6 +1534,35 @@ module iwt_order
       end
       assert (look_last || read_valid_a || read_current_b || look_count >= COUNT_W'(3) || !look_head_valid
               || look_succ_pending);
+    end
+  end
+
+  // The last known node equals the last of the nodes held after the edge
+  logic [NODE_W-1:0] known_direct;
+
+  always_comb begin
+    if (look_count_next != '0) begin
+      known_direct = look_node_next[0];
+      for (int index = 1; index < LOOK_NODES; index++) begin
+        if (COUNT_W'(index + 1) == look_count_next) begin
+          known_direct = look_node_next[index];
+        end
+      end
+    end
+    else if (row_fills_succ) begin
+      known_direct = row_next;
+    end
+    else if (look_updating) begin
+      known_direct = look_node[0];
+    end
+    else begin
+      known_direct = look_succ_node;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      assert (look_known_next == known_direct);
     end
   end
 
