@@ -423,6 +423,22 @@ module iwt_order
     end
   end
 
+  // Ready bits as this cycle's events leave them. A lookup of a node's
+  // ready bit and the compare with the events so become one select.
+  logic [BANKS-1:0][TRACKER_ENTRIES-1:0] node_ready_now;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      node_ready_now[bank] = node_ready[bank]
+                           | (TRACKER_ENTRIES'(event_valid[bank]) << ready_entry_r[bank]);
+    end
+  end
+
+  function automatic logic ready_of(input logic [BANKS-1:0][TRACKER_ENTRIES-1:0] ready,
+                                    input logic [NODE_W-1:0]                       node);
+    return ready[bank_of(node)][node[ENTRY_W-1:0]];
+  endfunction
+
   // ==========================================================================
   // Link register files
   // ==========================================================================
@@ -538,10 +554,8 @@ module iwt_order
   logic next_ready_low;
   logic next_ready_high;
 
-  assign next_ready_low  = node_ready[bank_of(next_pair[NODE_W-1:0])][next_pair[ENTRY_W-1:0]]
-                        || event_hit(event_valid, ready_entry_r, next_pair[NODE_W-1:0]);
-  assign next_ready_high = node_ready[bank_of(next_pair[2*NODE_W-1:NODE_W])][next_pair[NODE_W+ENTRY_W-1:NODE_W]]
-                        || event_hit(event_valid, ready_entry_r, next_pair[2*NODE_W-1:NODE_W]);
+  assign next_ready_low  = ready_of(node_ready_now, next_pair[NODE_W-1:0]);
+  assign next_ready_high = ready_of(node_ready_now, next_pair[2*NODE_W-1:NODE_W]);
   assign row_next_ready  = read_byte_b ? next_ready_high : next_ready_low;
 
   // ==========================================================================
@@ -712,8 +726,7 @@ module iwt_order
       candidate_succ_valid[bank] = |(candidate_onehot[bank] & succ_valid);
       candidate_succ_last[bank]  = |(candidate_onehot[bank] & succ_last);
       candidate_succ_ready[bank] = |(candidate_onehot[bank] & succ_ready)
-                                || node_ready[bank_of(candidate_succ[bank])][candidate_succ[bank][ENTRY_W-1:0]]
-                                || event_hit(event_valid, ready_entry_r, candidate_succ[bank]);
+                                || ready_of(node_ready_now, candidate_succ[bank]);
       candidate_enqueue[bank]    = enq_valid && enq_queue == candidate_queue[bank];
       candidate_arrive[bank]     = |(candidate_onehot[bank] & queue_arrive & succ_pending);
 
@@ -990,8 +1003,7 @@ module iwt_order
     end
   end
 
-  assign look_ready   = node_ready[bank_of(look_node[0])][look_node[0][ENTRY_W-1:0]]
-                     || event_hit(event_valid, ready_entry_r, look_node[0]);
+  assign look_ready   = ready_of(node_ready_now, look_node[0]);
   assign look_pop     = look_updating && look_count != '0;
   assign look_enqueue = enq_valid && enq_queue == look_queue;
 
