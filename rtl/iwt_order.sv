@@ -434,9 +434,10 @@ module iwt_order
     end
   end
 
-  function automatic logic ready_of(input logic [BANKS-1:0][TRACKER_ENTRIES-1:0] ready,
-                                    input logic [NODE_W-1:0]                       node);
-    return ready[bank_of(node)][node[ENTRY_W-1:0]];
+  // A node's number is its bit in the ready bits of all banks, bank above entry
+  function automatic logic ready_of(input logic [BANKS*TRACKER_ENTRIES-1:0] ready,
+                                    input logic [NODE_W-1:0]                 node);
+    return ready[node];
   endfunction
 
   // ==========================================================================
