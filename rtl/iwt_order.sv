@@ -16,6 +16,7 @@ module iwt_order
   input  logic                             enq_valid,
   input  logic [NODE_W-1:0]                enq_node,
   input  logic [QUEUE_W-1:0]               enq_queue,
+  input  logic [QUEUE_W-1:0]               enq_queue_next,
   input  logic [BANKS-1:0]                 alloc_valid,
 
   // Ready events from the banks, registered here
@@ -83,6 +84,8 @@ module iwt_order
   logic [QUEUES-1:0]             event_match [BANKS];
   logic [QUEUES-1:0]             head_hit;
   logic [QUEUES-1:0]             queue_enqueue;
+  logic [QUEUES-1:0]             enq_onehot;
+  logic                          enq_same;
   logic [QUEUES-1:0]             queue_arrive;
   logic [QUEUES-1:0]             queue_empty;
 
@@ -95,6 +98,7 @@ module iwt_order
   logic                          update_ready;
   logic                          update_ready_next;
   logic                          update_event;
+  logic [BANKS-1:0]              next_event;
 
   // Look-ahead of the queue granted last
   logic [QUEUE_W-1:0]            look_queue;
@@ -253,10 +257,6 @@ module iwt_order
       end
     end
     return {found[0], index[0]};
-  endfunction
-
-  function automatic logic [QUEUES-1:0] queues_above(input logic [QUEUE_W-1:0] queue);
-    return ({QUEUES{1'b1}} << queue) << 1;
   endfunction
 
   function automatic logic [BANK_W-1:0] bank_of(input logic [NODE_W-1:0] node);
@@ -423,6 +423,23 @@ module iwt_order
     end
   end
 
+  // Ready bits as this cycle's events leave them. A lookup of a node's
+  // ready bit and the compare with the events so become one select.
+  logic [BANKS-1:0][TRACKER_ENTRIES-1:0] node_ready_now;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      node_ready_now[bank] = node_ready[bank]
+                           | (TRACKER_ENTRIES'(event_valid[bank]) << ready_entry_r[bank]);
+    end
+  end
+
+  // A node's number is its bit in the ready bits of all banks, bank above entry
+  function automatic logic ready_of(input logic [BANKS*TRACKER_ENTRIES-1:0] ready,
+                                    input logic [NODE_W-1:0]                 node);
+    return ready[node];
+  endfunction
+
   // ==========================================================================
   // Link register files
   // ==========================================================================
@@ -452,12 +469,22 @@ module iwt_order
     .read_pair    (skip_pair)
   );
 
-  // Queues named by this cycle's enqueue
-  always_comb begin
+  // The enqueue's queue as a one-hot, and the write port's rows, are
+  // registered one edge ahead from the ingress unit's oldest write. They are
+  // loaded in every cycle and used only under enq_valid, when they equal
+  // the decode of enq_queue and that queue's tail registers. enq_queue so
+  // reaches neither the link files nor the enables of the tail registers.
+  assign enq_same = enq_valid && enq_queue == enq_queue_next;
+
+  always_ff @(posedge clk) begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      queue_enqueue[queue] = enq_valid && enq_queue == QUEUE_W'(queue);
+      enq_onehot[queue] <= enq_queue_next == QUEUE_W'(queue);
     end
+    write_tail        <= enq_same ? enq_node : tail_node[enq_queue_next];
+    write_before_tail <= enq_same ? tail_node[enq_queue_next] : before_tail_node[enq_queue_next];
   end
+
+  assign queue_enqueue = enq_onehot & {QUEUES{enq_valid}};
 
   // A queue takes an enqueue as empty when its only node was granted at the
   // last edge, and the tail's predecessor is no longer followed once it is
@@ -472,10 +499,8 @@ module iwt_order
 
   // An enqueue writes the next row of the old tail and the skip row of the
   // node before it
-  assign write_tail        = tail_node[enq_queue];
-  assign write_before_tail = before_tail_node[enq_queue];
-  assign next_write        = enq_valid && !queue_empty[enq_queue];
-  assign skip_write        = enq_valid && before_tail_live[enq_queue];
+  assign next_write = enq_valid && |(enq_onehot & ~queue_empty);
+  assign skip_write = enq_valid && |(enq_onehot & before_tail_live);
 
   always_ff @(posedge clk) begin
     if (!queue_rst_n) begin
@@ -504,11 +529,23 @@ module iwt_order
 
   // Row data, one edge after the read. The next node is always valid, and
   // the skip node unless the next one was the tail when the files read.
+  // Both byte lanes are compared with the tail, and the byte select picks
+  // the result, so the compares do not wait for the select.
+  logic next_tail_low;
+  logic next_tail_high;
+  logic skip_tail_low;
+  logic skip_tail_high;
+
+  assign next_tail_low  = next_pair[NODE_W-1:0] == read_tail_b;
+  assign next_tail_high = next_pair[2*NODE_W-1:NODE_W] == read_tail_b;
+  assign skip_tail_low  = skip_pair[NODE_W-1:0] == read_tail_b;
+  assign skip_tail_high = skip_pair[2*NODE_W-1:NODE_W] == read_tail_b;
+
   assign row_next       = read_byte_b ? next_pair[2*NODE_W-1:NODE_W] : next_pair[NODE_W-1:0];
   assign row_skip       = read_byte_b ? skip_pair[2*NODE_W-1:NODE_W] : skip_pair[NODE_W-1:0];
-  assign row_skip_valid = row_next != read_tail_b;
+  assign row_skip_valid = !(read_byte_b ? next_tail_high : next_tail_low);
   assign row_next_last  = !row_skip_valid && !read_enqueue_b;
-  assign row_tail       = (!row_skip_valid || row_skip == read_tail_b)
+  assign row_tail       = (!row_skip_valid || (read_byte_b ? skip_tail_high : skip_tail_low))
                        && !read_enqueue_b
                        && !(enq_valid && enq_queue == read_queue_b);
   assign row_current    = read_valid_b && read_current_b;
@@ -518,10 +555,8 @@ module iwt_order
   logic next_ready_low;
   logic next_ready_high;
 
-  assign next_ready_low  = node_ready[bank_of(next_pair[NODE_W-1:0])][next_pair[ENTRY_W-1:0]]
-                        || event_hit(event_valid, ready_entry_r, next_pair[NODE_W-1:0]);
-  assign next_ready_high = node_ready[bank_of(next_pair[2*NODE_W-1:NODE_W])][next_pair[NODE_W+ENTRY_W-1:NODE_W]]
-                        || event_hit(event_valid, ready_entry_r, next_pair[2*NODE_W-1:NODE_W]);
+  assign next_ready_low  = ready_of(node_ready_now, next_pair[NODE_W-1:0]);
+  assign next_ready_high = ready_of(node_ready_now, next_pair[2*NODE_W-1:NODE_W]);
   assign row_next_ready  = read_byte_b ? next_ready_high : next_ready_low;
 
   // ==========================================================================
@@ -556,8 +591,8 @@ module iwt_order
 
   // Events are not compared against the successor register, so the node
   // that becomes the head at the update takes its ready bit from the grant
-  // cycle and this cycle's events
-  assign update_event = event_hit(event_valid, ready_entry_r, update_node);
+  // cycle and this cycle's events. The compare with this cycle's events is
+  // made in the grant cycle and registered as update_event (queue update).
 
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
@@ -586,19 +621,33 @@ module iwt_order
   end
 
   // The queues above the last choice come first, then all queues in order.
-  // The queue number comes from the index tree, and the one-hot is decoded
-  // from the number.
+  // The queue number comes from the index tree. The one-hot and the next
+  // mask come from prefix ORs of both rounds beside it, and the round is
+  // selected last.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic [ROUND_W:0] lowest;
+      logic [ROUND_W:0]  lowest;
+      logic [QUEUES-1:0] masked;
+      logic [QUEUES-1:0] masked_above;
+      logic [QUEUES-1:0] request_above;
       for (int queue = 0; queue < QUEUES; queue++) begin
         pick_request[bank][queue] = offer_valid[queue] && bank_of(offer_node[queue]) == BANK_W'(bank);
       end
-      lowest             = lowest_index({pick_request[bank], pick_request[bank] & rotate_mask[bank]});
-      ready_found[bank]  = lowest[ROUND_W];
-      ready_queue[bank]  = lowest[QUEUE_W-1:0];
-      ready_onehot[bank] = ready_found[bank] ? QUEUES'(1) << ready_queue[bank] : '0;
-      rotate_next[bank]  = queues_above(ready_queue[bank]);
+      masked            = pick_request[bank] & rotate_mask[bank];
+      lowest            = lowest_index({pick_request[bank], masked});
+      ready_found[bank] = lowest[ROUND_W];
+      ready_queue[bank] = lowest[QUEUE_W-1:0];
+
+      masked_above  = above_lowest(masked);
+      request_above = above_lowest(pick_request[bank]);
+      if (|masked) begin
+        ready_onehot[bank] = masked & ~masked_above;
+        rotate_next[bank]  = masked_above;
+      end
+      else begin
+        ready_onehot[bank] = pick_request[bank] & ~request_above;
+        rotate_next[bank]  = request_above;
+      end
 
       event_found[bank] = |event_offer[bank];
       event_queue[bank] = '0;
@@ -678,8 +727,7 @@ module iwt_order
       candidate_succ_valid[bank] = |(candidate_onehot[bank] & succ_valid);
       candidate_succ_last[bank]  = |(candidate_onehot[bank] & succ_last);
       candidate_succ_ready[bank] = |(candidate_onehot[bank] & succ_ready)
-                                || node_ready[bank_of(candidate_succ[bank])][candidate_succ[bank][ENTRY_W-1:0]]
-                                || event_hit(event_valid, ready_entry_r, candidate_succ[bank]);
+                                || ready_of(node_ready_now, candidate_succ[bank]);
       candidate_enqueue[bank]    = enq_valid && enq_queue == candidate_queue[bank];
       candidate_arrive[bank]     = |(candidate_onehot[bank] & queue_arrive & succ_pending);
 
@@ -793,9 +841,15 @@ module iwt_order
   // a grant in the next cycle, unless a bank is marked
   assign successor_pick = grant_fire && grant_offer && !(|bank_marked);
 
+  // Each candidate's offer is sorted by the bank of its node ahead of the
+  // grant, so that the grant selects the successor's bank directly
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      successor_here[bank] = successor_pick && bank_of(grant_offer_node) == BANK_W'(bank);
+      logic [BANKS-1:0] offer_here;
+      for (int source = 0; source < BANKS; source++) begin
+        offer_here[source] = candidate_offer[source] && bank_of(candidate_offer_node[source]) == BANK_W'(bank);
+      end
+      successor_here[bank] = |(grant_bank & offer_here) && !(|bank_marked);
     end
   end
 
@@ -912,6 +966,25 @@ module iwt_order
     update_ticket <= grant_ticket;
   end
 
+  // Event of the update cycle for the node that becomes the head, compared
+  // in the grant cycle with the events that the event registers load, one
+  // compare for each candidate's next node. It equals the compare of
+  // update_node with the registered events whenever a queue updates.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      next_event[bank] = event_hit(ready_valid & ~ignore_next, ready_entry, candidate_next[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!event_rst_n) begin
+      update_event <= 1'b0;
+    end
+    else begin
+      update_event <= |(grant_bank & next_event);
+    end
+  end
+
   // ==========================================================================
   // Look-ahead
   // ==========================================================================
@@ -931,8 +1004,7 @@ module iwt_order
     end
   end
 
-  assign look_ready   = node_ready[bank_of(look_node[0])][look_node[0][ENTRY_W-1:0]]
-                     || event_hit(event_valid, ready_entry_r, look_node[0]);
+  assign look_ready   = ready_of(node_ready_now, look_node[0]);
   assign look_pop     = look_updating && look_count != '0;
   assign look_enqueue = enq_valid && enq_queue == look_queue;
 
@@ -1007,17 +1079,18 @@ module iwt_order
     look_count_next = count;
     look_last_next  = last;
 
-    // Last known node after this edge
-    if (count != '0) begin
-      look_known_next = nodes[0];
-      for (int index = 1; index < LOOK_NODES; index++) begin
-        if (COUNT_W'(index + 1) == count) begin
-          look_known_next = nodes[index];
-        end
-      end
+    // Last known node after this edge: the enqueue or the row if either
+    // joins, else the last node held. A row always finds room, and a row
+    // fills the successor register only when no node is held, so the row's
+    // last node is known without the count.
+    if (enqueue_into_look) begin
+      look_known_next = enq_node;
     end
-    else if (row_fills_succ) begin
-      look_known_next = row_next;
+    else if (row_current) begin
+      look_known_next = row_skip_valid ? row_skip : row_next;
+    end
+    else if (look_count != '0) begin
+      look_known_next = look_node[look_count - COUNT_W'(1)];
     end
     else if (look_updating) begin
       look_known_next = look_node[0];
@@ -1333,6 +1406,22 @@ module iwt_order
     end
   end
 
+  // The registered event of the update cycle equals its direct compare
+  always_ff @(posedge clk) begin
+    if (check_enable && updating != '0) begin
+      assert (update_event == event_hit(event_valid, ready_entry_r, update_node));
+    end
+  end
+
+  // The successor pick lands in the bank of the granted candidate's offer
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (successor_here[bank] == (successor_pick && bank_of(grant_offer_node) == BANK_W'(bank)));
+      end
+    end
+  end
+
   // A valid candidate's node, read in the grant cycle, is the node that its
   // picker or the successor pick chose at the last edge
   logic [NODE_W-1:0] picked_node [BANKS];
@@ -1382,6 +1471,15 @@ module iwt_order
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!(|(release_pick & release_sent)));
+    end
+  end
+
+  // The registered enqueue one-hot and write rows equal their direct forms
+  always_ff @(posedge clk) begin
+    if (check_enable && enq_valid) begin
+      assert (enq_onehot == QUEUES'(1) << enq_queue);
+      assert (write_tail == tail_node[enq_queue]);
+      assert (write_before_tail == before_tail_node[enq_queue]);
     end
   end
 
@@ -1449,6 +1547,35 @@ module iwt_order
       end
       assert (look_last || read_valid_a || read_current_b || look_count >= COUNT_W'(3) || !look_head_valid
               || look_succ_pending);
+    end
+  end
+
+  // The last known node equals the last of the nodes held after the edge
+  logic [NODE_W-1:0] known_direct;
+
+  always_comb begin
+    if (look_count_next != '0) begin
+      known_direct = look_node_next[0];
+      for (int index = 1; index < LOOK_NODES; index++) begin
+        if (COUNT_W'(index + 1) == look_count_next) begin
+          known_direct = look_node_next[index];
+        end
+      end
+    end
+    else if (row_fills_succ) begin
+      known_direct = row_next;
+    end
+    else if (look_updating) begin
+      known_direct = look_node[0];
+    end
+    else begin
+      known_direct = look_succ_node;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      assert (look_known_next == known_direct);
     end
   end
 
