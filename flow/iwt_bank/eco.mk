@@ -13,9 +13,20 @@ BANK_ECO_THREADS := $(THREADS)
 BANK_ECO_SLEW_MARGIN := 10
 BANK_ECO_CAP_MARGIN  := 10
 
-# Setup is repaired 5 ps past zero, which covers the 1.5 ps by which the
-# two-corner session reads the port paths better than sign-off
-BANK_ECO_SETUP_MARGIN := 5
+# Clock port root, lone clock sinks and distant output ports
+BANK_ECO_CLOCK_ROOT_CELL     := BUFx16f_ASAP7_75t_SL
+BANK_ECO_LONE_SINK_DISTANCE  := 20
+BANK_ECO_PORT_SEGMENT        := 40
+BANK_ECO_PORT_BUFFER_CELL    := BUFx4f_ASAP7_75t_R
+
+# Wire under the clock layers that a clock net may keep for each pin (um),
+# as the clock-layer check allows for via stacks
+BANK_ECO_CLOCK_ACCESS := 1.0
+
+# Setup is repaired 20 ps past zero, and hold repair keeps that margin.
+# The repaired nets are judged on their global routes, and in run 57 the
+# ECO's own +10.6 ps read -17.7 ps once extracted.
+BANK_ECO_SETUP_MARGIN := 20
 
 # Hold is repaired to 5 ps, half the flow's margin, which leaves room for
 # flat timing across the levels (4 to 6 ps worse than the bank alone). In

@@ -103,6 +103,59 @@ est::set_parasitics_src detailed_routing
 # the grade's clock transition (Statement of Work: Kunzite-IWT Long-Life
 # Closure, section Grade change) less the ECO's slew margin.
 set clock_slew [expr {$::grade::max_clock_transition * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# Clock port root
+# The tree's slew repair splits the port buffer, and each copy loads the
+# port, whose driving cell then gave 139 ps at SS in run 57. One buffer
+# ahead of the copies leaves the port a single load.
+set port_net [[$block findBTerm clk] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] > 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $port_loads {
+        lassign [$iterm getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $port_loads]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_ROOT_CELL)] clkbuf_port_root]
+    $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $root setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block clknet_port_root]
+    $root_net setSigType CLOCK
+    foreach iterm $port_loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    [$root findITerm A] connect $port_net
+    [$root findITerm Y] connect $root_net
+    utl::info FLW 956 "clock port root buffer ahead of $count port buffers"
+}
+
+# Lone clock sinks
+# A split copy stays where its buffer stood, so a copy that took a single
+# distant sink drives the whole distance alone (60 ps at a lockup latch in
+# run 57). Such a buffer is moved halfway to its sink.
+set moved 0
+foreach inst [clock_tree_buffers clk] {
+    set input NULL
+    set output NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [$input getFirstOutput] eq "NULL"} continue
+    lassign [[lindex $loads 0] getAvgXY] - load_x load_y
+    lassign [[$input getFirstOutput] getAvgXY] - driver_x driver_y
+    lassign [[$inst findITerm A] getAvgXY] - x y
+    if {abs($load_x - $x) + abs($load_y - $y) < [ord::microns_to_dbu $::env(ECO_LONE_SINK_DISTANCE)]} continue
+    $inst setLocation [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]
+    incr moved
+}
+utl::info FLW 957 "clock buffers moved toward a lone sink: $moved"
+
 repair_clock_slew clk $clock_slew {} 1
 
 # The scan enable is held low in func_aged, and repair_design passes over a
@@ -117,6 +170,41 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 
 set_case_analysis 0 [get_ports scan_en]
 
+# Distant output ports
+# repair_design passed over the nets of output ports in run 57 (scan_out[2]
+# at 156 ps, 123 um from its driver), so each output port farther from its
+# driver than the segment length gets buffers spaced evenly on the way.
+set segment [ord::microns_to_dbu $::env(ECO_PORT_SEGMENT)]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set steps [expr {int(ceil(double(abs($port_x - $driver_x) + abs($port_y - $driver_y)) / $segment))}]
+    # Each buffer goes between the port and its present driver, so the one
+    # nearest the driver comes first
+    for {set step [expr {$steps - 1}]} {$step > 0} {incr step -1} {
+        set name [string map {[ _ ] {}} [$bterm getName]]_eco_$step
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER_CELL)] $name]
+        $buffer setLocation [expr {$port_x + ($driver_x - $port_x) * $step / $steps}] \
+            [expr {$port_y + ($driver_y - $port_y) * $step / $steps}]
+        $buffer setPlacementStatus PLACED
+        set segment_net [odb::dbNet_create $block ${name}_net]
+        set present [$net getFirstOutput]
+        $present disconnect
+        $present connect $segment_net
+        [$buffer findITerm A] connect $segment_net
+        [$buffer findITerm Y] connect $net
+        incr port_buffers
+    }
+}
+utl::info FLW 958 "buffers on distant output ports: $port_buffers"
+
 # Buffer removal merges nets that the incremental global route of a database
 # read from disk does not hold, which stops the repair with GRT-0013
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
@@ -125,7 +213,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 report_worst_slack -min -digits 2
 if {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
     with_hold_delay_cells {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     }
 }
 
@@ -144,7 +232,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
-    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[dict get $placed_before $name] ne [instance_state $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -188,6 +276,43 @@ dict for {name pins} $routed_before {
     }
 }
 utl::info FLW 950 "[dict size $changed_cells] cells new, moved or resized, wires taken off $rerouted further nets"
+
+# Clock nets above the leaf
+# Their guides are replaced on the clock layers after this stage, but a net
+# that kept its wires kept them where the route had put them, below those
+# layers on five nets in run 57. Such a net is routed again when its wire
+# under the clock layers is longer than its pins' via stacks allow, as the
+# clock-layer check counts it. Rerouting all 205 of them in run 59 left 12
+# markers among their non-default rules.
+proc wire_below {wire lowest} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set segment [odb::dbWirePathShape]
+    $paths begin $wire
+    set below 0
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $segment]} {
+            set shape [$segment cget -shape]
+            if {[$shape isVia] || [[$segment cget -layer] getRoutingLevel] >= $lowest} continue
+            set dx [expr {[$shape xMax] - [$shape xMin]}]
+            set dy [expr {[$shape yMax] - [$shape yMin]}]
+            set below [expr {$below + max($dx, $dy) - min($dx, $dy)}]
+        }
+    }
+    return [expr {$below / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set lowest [[[ord::get_db_tech] findLayer [lindex $::grade::clock_layers_iwt_bank 0]] getRoutingLevel]
+set tree_nets 0
+foreach inst [clock_tree_buffers clk] {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getWire] eq "NULL"} continue
+    set allowed [expr {$::env(ECO_CLOCK_ACCESS) * ([llength [$net getITerms]] + [llength [$net getBTerms]])}]
+    if {[wire_below [$net getWire] $lowest] > $allowed} {
+        odb::dbWire_destroy [$net getWire]
+        incr tree_nets
+    }
+}
+utl::info FLW 959 "wires taken off $tree_nets clock nets above the leaf that lie below their layers"
 
 global_route -end_incremental {*}$::env(ECO_GLOBAL_ROUTE)
 
