@@ -8,10 +8,10 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after placement](runs/pictures/top_run58.png)
+![Top level after placement](runs/pictures/top_run60.png)
 
 The picture is the flow's own view of `iwt_top` after placement on the
-current outline (run 58): the four banks in the quadrants, the spine across
+current outline (run 60): the four banks in the quadrants, the spine across
 the middle with the ingress unit at its west end and the commit unit at its
 east end, and the order unit's fence in the channel at the centre, between
 its two link register files. `runs/pictures/bank_run57.png` shows the bank
@@ -23,25 +23,31 @@ The design is **not signed off** at either level. Each open item is listed
 with its figure and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
-  branch coverage is 100% at both levels (top 1,356 lines and 472
+  branch coverage is 100% at both levels (top 1,409 lines and 493
   branches, bank 313 and 105), and mutants are caught 26 of 30 (control
-  20 of 20) at the top and 30 of 30 (20 of 20) at the bank. The four
-  surviving top mutants cannot be seen at the ports under the interface
-  specification: two change state that never reaches a port, and two
-  differ only after an `rst_n` pulse of one cycle, which section 6.1
-  forbids. The one-bank release rate is 491.0 writes per kcycle against
-  500 (`signoff/pending`).
+  19 of 20) at the top and 30 of 30 (20 of 20) at the bank. The surviving
+  control mutant holds the successor-ready term of the order unit's
+  `candidate_succ_ready` at 0. By reasoning that term is redundant, since a
+  set `succ_ready` bit implies the ready bit of its node from the same
+  lookup at the same edge, but this is not proved. The other four
+  survivors of this draw (in the bank's tracker and lookup, the commit
+  unit's return error and the top's stray-snoop count) were not analysed.
+  The one-bank release rate is 491.0 writes per kcycle against 500
+  (`signoff/pending`).
 - Snoop responses: the snoop arbiter passes a response on only for an id
   whose request has left the snoop port, and counts any other response as
   a stray in `ERR_SNOOP` (datasheet 6.4). The bench's `errors` run sends a
   response at every cycle from 12 before a host-bias write's request to 4
   after it, and while the request waits for a host credit.
-- Check arcs: every mode derates setup arcs by the late delay derate and a
-  partition view's hold arcs by the clock network's late derate
-  (integration notes, section 8), so the bank's share of every path into
-  it is aged and derated at the top. `tests/test_check_derates.py` reads
-  566 ps required at a view input with a 500 ps setup arc in `func_aged`
-  at SS, where 611 ps was read without them.
+- Check arcs: the bank's and the slice's views carry their own clock
+  insertion and data paths in their check arcs already derated as the
+  grade times them in `func_aged`, and are read with the same check
+  derates as every cell (integration notes, section 8).
+  `tests/test_view_checks.py` times a block with a clock tree inside it
+  through its view and flat, and no input reads more slack through the
+  view in `func` or `func_aged` at SS or FF. A view written by
+  `write_timing_model` alone read 36.7 ps more setup slack than flat
+  timing there, and the test catches it.
 - Clock slew: the bank's ECO stage repairs every clock net to the 50 ps
   clock transition less its 10% margin, and the tree report counts every
   tree pin against 50 ps.
@@ -68,15 +74,17 @@ with its figure and run in `signoff/pending`.
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
   bench's `resets` run fails when any one copy is held high.
-- Top (run 58): the current RTL places at -428.1 ps with ideal clocks
-  (TNS -143,396 ps, against -521.6 ps and -320,779 ps with the single reset
-  register in run 56), and global routing of the placement overflows by 1
-  inside the order unit's fence. The worst path runs from the ingress
-  unit's `enq_queue` register into the write port of the order unit's link
-  file, and the order unit's one-cycle loops over the 64 queues are the
-  top's next cause to mend. No tree, detailed route or sign-off has been
-  run on the current RTL, so the top's last whole sign-off remains run
-  44's, on the previous order unit.
+- Top (run 60): the order unit's pickers, write port and ready lookups
+  were made shallower with no change of behaviour in any cycle, and the
+  current RTL places at -156.6 ps with ideal clocks (TNS -58,260 ps,
+  against -428.1 ps and -143,396 ps in run 58). Global routing of the
+  placement overflows by 13. The worst paths lie behind the link files'
+  read (`read_valid_a`, `look_last`, `succ_ready`), which only a further
+  read stage would clear, at the cost of the datasheet's latency bounds.
+  The `scan_out` nets reach up to 1.09 ns of slew after placement, because
+  the placement's repair passes over nets into output ports. No tree,
+  detailed route or sign-off has been run on the current RTL, so the
+  top's last whole sign-off remains run 44's, on the previous order unit.
 - Acceptance (Statement of Work: Kunzite-IWT Long-Life Closure, section
   Hand-over and acceptance): not met. Neither level signs off under the
   aged set-up. The clock-layer count has not been taken on a final database of either level in this state of the design.
@@ -95,9 +103,9 @@ section Targets, and the figures from the runs named in the last column
 | Host-bias rate against its bound | at least 0.9 | 1.00 (1000 of 1000) | bench `test=host`, same run |
 | One queue into one bank, released | 500 writes per kcycle | 491.0 (missed) | bench `test=onebank`, same run |
 | Bank cells at synthesis | about 26,000 | 30,030 (28,008 without buffers and ties, within sign-off's 52,000) | sign-off size check, current RTL |
-| Top cells at synthesis | 104,000 in the locked limits | 73,603 (order unit 47,664) | top synthesis of run 58, current RTL |
-| Top placed setup slack, SS `func_aged` | -55 ps or better | -428.1 ps (missed) | run 58, ideal clocks |
-| Top global-route overflow | 0 | 1 on the current outline (run 58) | run 58, placement only |
+| Top cells at synthesis | 104,000 in the locked limits | 74,680 (order unit 48,733) | top synthesis of run 60, current RTL |
+| Top placed setup slack, SS `func_aged` | -55 ps or better | -156.6 ps (missed) | run 60, ideal clocks |
+| Top global-route overflow | 0 | 13 on the current outline (missed) | run 60, placement only |
 | Bank routed setup and hold, all modes | 0 ps | setup -17.7 ps at SS in `func_aged` (29 endpoints), hold -3.2 ps at FF (8 endpoints) (missed) | sign-off slack on run 57's ECO database |
 | Bank clock slew | 50 ps | 60.1 ps at one lockup latch's clock pin at TT, all others within (missed) | sign-off clocks on run 57's ECO database |
 | Clock nets above the leaf below their layers | 0 | bank 5 of 255 (missed, run 57); top not measured on the current RTL | `scripts/check_clocks.py layers` |
@@ -105,7 +113,7 @@ section Targets, and the figures from the runs named in the last column
 | SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank 7.9% (run 57) | `scripts/check_cells.py` |
 | Hold-buffer area | at most 10% | bank 3.0% (1,995 buffers, run 57); top not measured on the current RTL | `scripts/check_cells.py` |
 | Top starting utilization | 10.0% (datasheet 10.2) | 10.0% (11,869 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, run 56 floorplan |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants at the top, current RTL |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank, current RTL |
 | Line and branch coverage, both levels | 90%, 90% | 100% and 100% at both levels | signoff coverage, current RTL, in CI |
 
