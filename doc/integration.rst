@@ -442,7 +442,8 @@ The notes below apply to the views:
   so they belong to that database alone;
 - the chain description of section 5 is not among the views.
 
-The bank's views were built from its final database, run 57's ECO stage.
+The bank's final database is run 57's ECO stage. Its views by the current
+scripts were written for run 60's top placement.
 No top on the current RTL has been routed, so the top's views would come
 from a new build of the top.
 

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 60: Top with Shallower Order-Unit Logic
-==========================================
+===========================================
 
 Run 58 left almost every failing endpoint of the placed top inside the order
 unit: the 64-queue pickers (``rotate_mask``, ``candidate_onehot``,

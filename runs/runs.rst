@@ -113,5 +113,6 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 57  iwt_bank 64      route     -3.9    -25.4      +0.7  \-       4      6,550        ``57-bank-delay-cells.rst``
 57  iwt_bank 64      eco       -17.7   -346.3     -3.2  \-       0      6,573        ``57-bank-delay-cells.rst``
 58  iwt_top  64      placement -428.1  -143,396   \-    1        \-     10,898       ``58-top-reset-copies.rst``
+59  iwt_bank 64      eco       +20.1   0          +6.0  \-       7      \-           ``59-bank-eco-ports-and-clock.rst``
 60  iwt_top  64      placement -156.6  -58,260    \-    13       \-     11,014       ``60-top-shallow-order-logic.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

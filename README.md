@@ -70,6 +70,15 @@ with its figure and run in `signoff/pending`.
   `scan_out[2]`). Five clock nets above the leaf lie below the clock
   layers. The scan chains shift clean in simulation of the final netlist,
   and the views of all three corners were written from it.
+- Bank ECO (run 59): the ECO stage now puts a root buffer ahead of the
+  clock port's buffer copies, moves a clock buffer with one distant sink
+  halfway to it, buffers output ports far from their drivers, routes
+  again the clock nets that lie below their layers, and repairs setup
+  20 ps past zero. Its run from run 57's routed database changed 134
+  cells (estimate setup +20.1 ps, hold +6.0 ps) and was stopped in its
+  second route repair round with 7 markers, so the bank's final database
+  is still run 57's ECO stage. A clean `make` runs this ECO stage,
+  which fails while a marker is left.
 - Core reset: the top's core reset is nine registers on one stage, one
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
