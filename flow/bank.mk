@@ -150,7 +150,7 @@ BANK_FINAL := $(BANK_ECO_RESULTS)
 bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
 
 include flow/iwt_bank/eco.mk
-$(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/common/hold_cells.tcl flow/iwt_bank/eco_route.tcl flow/common/route_restarts.tcl flow/iwt_bank/clock_repair.tcl \
+$(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/common/hold_cells.tcl flow/iwt_bank/eco_route.tcl flow/common/route_markers.tcl flow/common/route_restarts.tcl flow/iwt_bank/clock_repair.tcl \
     flow/common/clock_route.py flow/iwt_bank/eco.mk flow/iwt_bank/hold.mk flow/iwt_bank/route.mk flow/iwt_bank/detail.mk))
 $(BANK_ECO_RESULTS)/6_eco_grt.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-eco.sha
 	mkdir -p $(BANK_ECO_RESULTS)
@@ -161,7 +161,7 @@ $(BANK_ECO_RESULTS)/6_eco_grt.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-ec
 	    ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) HOLD_DELAY_CELLS='$(BANK_HOLD_DELAY_CELLS)' \
 	    ECO_CLOCK_ROOT_CELL=$(BANK_ECO_CLOCK_ROOT_CELL) ECO_LONE_SINK_DISTANCE=$(BANK_ECO_LONE_SINK_DISTANCE) \
 	    ECO_PORT_SEGMENT=$(BANK_ECO_PORT_SEGMENT) ECO_PORT_BUFFER_CELL=$(BANK_ECO_PORT_BUFFER_CELL) \
-	    ECO_CLOCK_ACCESS=$(BANK_ECO_CLOCK_ACCESS) \
+	    ECO_CLOCK_ACCESS=$(BANK_ECO_CLOCK_ACCESS) ECO_ROUTE_MARKERS=$(BANK_REPORTS)/5_route_drc.rpt \
 	    ECO_GLOBAL_ROUTE='$(BANK_ECO_GLOBAL_ROUTE)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(BANK_ORFS) FLOW_VARIANT=eco CLOCK_ROUTE_IN=$@ CLOCK_ROUTE_OUT=$@ CLOCK_ROUTE_LAYERS='$(BANK_CLOCK_LAYERS)' \

@@ -49,7 +49,7 @@ def session(script, **env):
     return done.stdout
 
 
-def slacks(tmp_path, clock_buffers, input_buffers, method):
+def slacks(tmp_path, clock_buffers, input_buffers, method, clock="propagated"):
     """Setup and hold slack at the input, flat and through the view, by mode and corner."""
     netlist = tmp_path / "iwt_bank.v"
     netlist.write_text(block(clock_buffers, input_buffers))
@@ -58,7 +58,7 @@ def slacks(tmp_path, clock_buffers, input_buffers, method):
         view = tmp_path / role / "iwt_bank_view.lib"
         view.parent.mkdir()
         session("write_view.tcl", VIEW_CORNER=corner, VIEW_BLOCK=str(netlist), VIEW_LIB=str(view),
-                VIEW_METHOD=method, SIGNOFF_MODE="view", SIGNOFF_ROLE=role)
+                VIEW_METHOD=method, VIEW_CLOCK=clock, SIGNOFF_MODE="view", SIGNOFF_ROLE=role)
         for mode in ("func", "func_aged"):
             for name, library in (("flat", ""), ("view", str(view))):
                 text = session("flat_top.tcl", VIEW_CORNER=corner, VIEW_BLOCK=str(netlist), VIEW_LIB=library,
@@ -85,6 +85,13 @@ def test_view_reads_no_more_slack_than_flat(tmp_path, clock_buffers, input_buffe
     for (mode, role, check, name), value in found.items():
         if name == "view":
             assert value >= found[(mode, role, check, "flat")] - PESSIMISM_PS, (mode, role, check, found)
+
+
+# The placed bank's view is written before its tree, with the clock ideal:
+# with no tree in the block, that view too reads no more slack than flat
+def test_ideal_clock_view(tmp_path):
+    found = slacks(tmp_path, 0, 3, "checks", clock="ideal")
+    assert not optimistic(found)
 
 
 # write_timing_model alone folds the tree into the arcs, and the check

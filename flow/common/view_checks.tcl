@@ -77,7 +77,9 @@ proc view_checks::check_edges {vertex} {
 }
 
 # Earliest (min) or latest (max) clock latency at a pin over its check edges,
-# each less the time of the source edge that it comes from
+# each less the time of the source edge that it comes from. A view of a
+# block without its tree is written with the clock ideal, and its sinks then
+# take the ideal latency.
 proc view_checks::latency {pin bound} {
     set vertex [lindex [$pin vertices] 0]
     set found ""
@@ -85,7 +87,7 @@ proc view_checks::latency {pin bound} {
         set paths [$vertex path_iterator $edge $bound]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop} [$path tag] -> clock mark]} continue
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop\w*|ideal)\)} [$path tag] -> clock mark]} continue
             set source [expr {$mark eq "^" ? "rise" : "fall"}]
             set latency [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]]
             if {$found eq "" || ($bound eq "min" ? $latency < $found : $latency > $found)} {

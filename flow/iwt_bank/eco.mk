@@ -55,7 +55,7 @@ BANK_ECO_DETAIL_ROUNDS := $(BANK_DETAIL_ROUNDS)
 BANK_ECO_ROUTE_RESTARTS := 3
 
 # Repair rounds after the route: the nets of the last report's markers, and
-# from the second round every net whose guides come within this margin (um)
-# of a marker, are routed again. The stage fails if a marker is left.
+# every net whose guides come within this margin (um) times the round of a
+# marker, are routed again. The stage fails if a marker is left.
 BANK_ECO_FIX_ROUNDS := 3
 BANK_ECO_FIX_MARGIN := 1.0

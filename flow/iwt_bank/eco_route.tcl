@@ -5,42 +5,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_grt.odb 6_eco_grt.sdc
 source [file join [file dirname [info script]] .. common routing.tcl]
+source [file join [file dirname [info script]] .. common route_markers.tcl]
 
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
 # Router reports
 # ---------------------------------------------------------------------------
-
-# Signal nets and marker boxes of a router report. A net is looked up with
-# the report's escapes and then without them.
-proc report_markers {report} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    set boxes {}
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[regexp {srcs:(.*)$} $line -> sources]} {
-            foreach source [split [string trim $sources] " "] {
-                if {![regexp {^net:(.+)$} $source -> name]} continue
-                set net [$block findNet $name]
-                if {$net eq "NULL"} {
-                    set net [$block findNet [string map {\\ {}} $name]]
-                }
-                if {$net eq "NULL"} {
-                    utl::error FLW 970 "net $name of $report is not in the database"
-                }
-                if {[$net getSigType] ni {POWER GROUND}} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        } elseif {[regexp {bbox = \( *(\S+), *(\S+) *\) - \( *(\S+), *(\S+) *\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-            lappend boxes [list $x0 $y0 $x1 $y1 $layer]
-        }
-    }
-    close $file
-    return [list [dict values $nets] $boxes]
-}
 
 # Signal nets whose guides cover a marker box, grown by a margin, on the
 # marker's layer or the layers next to it
@@ -95,16 +66,18 @@ proc route_with_restarts {report} {
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set violations [route_with_restarts $report]
 utl::info FLW 972 "ECO route: $violations violations"
+write_db $::env(RESULTS_DIR)/6_eco_droute.odb
 
 # Markers that the schedule leaves are cleared by routing their nets again,
-# first the nets named in the markers, then also every net whose guides
-# cover a marker, which gives the router room around a spot where the first
-# try stuck (run 41's route repair stopped at 3 markers in one spot).
+# together with every net whose guides come within the margin of a marker,
+# a margin that grows with each round. The neighbours give the router room
+# where the first try stuck: run 41's repair stopped at 3 markers in one
+# spot, and run 59's first round, which rerouted only the markers' own
+# nets, ended on the same 7 markers. The database is written after the
+# route and after each round.
 for {set round 1} {$violations > 0 && $round <= $::env(ECO_FIX_ROUNDS)} {incr round} {
     lassign [report_markers $report] nets boxes
-    if {$round > 1} {
-        set nets [concat $nets [nets_near $boxes $::env(ECO_FIX_MARGIN)]]
-    }
+    set nets [concat $nets [nets_near $boxes [expr {$::env(ECO_FIX_MARGIN) * $round}]]]
     set names [dict create]
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
@@ -115,6 +88,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_FIX_ROUNDS)} {incr ro
     set report $::env(REPORTS_DIR)/6_eco_fix${round}_drc.rpt
     set violations [route_with_restarts $report]
     utl::info FLW 973 "repair round $round: wires taken off [dict size $names] nets, $violations violations"
+    write_db $::env(RESULTS_DIR)/6_eco_droute.odb
 }
 
 if {$violations > 0} {

@@ -12,7 +12,10 @@ read_verilog $::env(VIEW_BLOCK)
 link_design iwt_bank
 
 create_clock -name clk -period 1111 [get_ports clk]
-set_propagated_clock [all_clocks]
+# A block without its tree is written with the clock ideal (VIEW_CLOCK=ideal)
+if {![info exists ::env(VIEW_CLOCK)] || $::env(VIEW_CLOCK) ne "ideal"} {
+    set_propagated_clock [all_clocks]
+}
 source constraints/grade.sdc
 
 # The plain model is the view as write_timing_model alone gives it
