@@ -61,3 +61,30 @@ proc report_markers {report} {
     }
     return [list [dict values $nets] $boxes]
 }
+
+# Cells that hold a marker: the box lies inside the cell, and one of the
+# marker's nets has a pin on it. Rerouting their nets keeps the pins' access
+# points, so each is mirrored where it stands, which gives its pins other
+# ones. Returns the mirrored cells.
+proc mirror_marker_cells {markers} {
+    set flip {R0 MY MY R0 MX R180 R180 MX}
+    set mirrored [dict create]
+    foreach marker $markers {
+        lassign $marker nets box
+        lassign [lmap value [lrange $box 0 3] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $mirrored [$inst getName]] || [[$inst getMaster] isBlock]} continue
+                if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $flip [$inst getOrient]]} continue
+                set bounds [$inst getBBox]
+                if {$x0 < [$bounds xMin] || $x1 > [$bounds xMax] || $y0 < [$bounds yMin] || $y1 > [$bounds yMax]} continue
+                lassign [$inst getLocation] x y
+                $inst setOrient [dict get $flip [$inst getOrient]]
+                $inst setLocation $x $y
+                dict set mirrored [$inst getName] $inst
+            }
+        }
+    }
+    return [dict values $mirrored]
+}

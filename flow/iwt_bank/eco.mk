@@ -59,3 +59,7 @@ BANK_ECO_ROUTE_RESTARTS := 3
 # marker, are routed again. The stage fails if a marker is left.
 BANK_ECO_FIX_ROUNDS := 3
 BANK_ECO_FIX_MARGIN := 1.0
+
+# The route writes its database and report after the route and each round.
+# With BANK_ECO_ROUTE_RESUME=1 the repair rounds start from those.
+BANK_ECO_ROUTE_RESUME := 0

@@ -226,49 +226,24 @@ report_check_types -max_slew -max_capacitance -violators -digits 2 > $::env(REPO
 # Markers that the route stage left
 # ---------------------------------------------------------------------------
 
-# The route stage's schedule can end on markers between two pins of one cell
-# (run 57: an end-of-line pair between pins B and C of one OA211x2 on M2),
-# which rerouting their nets does not clear, since the pins keep their access
-# points (run 59). Such a cell is mirrored where it stands, which gives its
-# pins other access points; it then counts as changed, and its nets are
-# routed again. The nets of every other marker are routed again as well.
+# The route stage's schedule can end on markers at a cell's own pins (run
+# 57: an end-of-line pair between pins B and C of one OA211x2 on M2), which
+# rerouting their nets did not clear in run 59. Such a cell is mirrored,
+# counts as changed, and has its nets routed again, as have the nets of
+# every marker.
 source [file join [file dirname [info script]] .. common route_markers.tcl]
-set mirror_of {R0 MY MY R0 MX R180 R180 MX}
-set mirrored [dict create]
+set markers [route_markers $::env(ECO_ROUTE_MARKERS)]
+set mirrored [mirror_marker_cells $markers]
 set marker_nets [dict create]
-foreach marker [route_markers $::env(ECO_ROUTE_MARKERS)] {
-    lassign $marker nets box
-    lassign [lmap value [lrange $box 0 3] {ord::microns_to_dbu $value}] x0 y0 x1 y1
-    set holder ""
-    if {[llength $nets] > 0} {
-        foreach iterm [[lindex $nets 0] getITerms] {
-            set inst [$iterm getInst]
-            set bounds [$inst getBBox]
-            if {$x0 < [$bounds xMin] || $x1 > [$bounds xMax] || $y0 < [$bounds yMin] || $y1 > [$bounds yMax]} continue
-            set on_cell [lmap net $nets {expr {[lsearch -exact [lmap pin [$net getITerms] {$pin getInst}] $inst] >= 0}}]
-            if {0 ni $on_cell} {
-                set holder $inst
-                break
-            }
-        }
-    }
-    if {$holder ne ""} {
-        if {![dict exists $mirrored [$holder getName]] && [dict exists $mirror_of [$holder getOrient]]} {
-            lassign [$holder getLocation] x y
-            $holder setOrient [dict get $mirror_of [$holder getOrient]]
-            $holder setLocation $x $y
-            dict set mirrored [$holder getName] 1
-        }
-        continue
-    }
-    foreach net $nets {
+foreach marker $markers {
+    foreach net [lindex $marker 0] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
         dict set marker_nets [$net getName] 1
     }
 }
-utl::info FLW 960 "route stage's markers: [dict size $mirrored] cells mirrored, wires taken off [dict size $marker_nets] nets"
+utl::info FLW 960 "route stage's markers: [llength $mirrored] cells mirrored, wires taken off [dict size $marker_nets] nets"
 
 # ---------------------------------------------------------------------------
 # Legalisation of new and resized cells

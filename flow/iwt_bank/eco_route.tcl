@@ -2,8 +2,11 @@
 # eco_route.tcl : detailed route of the bank ECO's changed nets
 # ---------------------------------------------------------------------------
 
+# ECO_ROUTE_RESUME=1 starts the repair rounds from the database and report
+# that the route or its last round saved
+set resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME) == 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_grt.odb 6_eco_grt.sdc
+load_design [expr {$resume ? "6_eco_droute.odb" : "6_eco_grt.odb"}] 6_eco_grt.sdc
 source [file join [file dirname [info script]] .. common routing.tcl]
 source [file join [file dirname [info script]] .. common route_markers.tcl]
 
@@ -63,20 +66,41 @@ proc route_with_restarts {report} {
     return [detailed_route_restarting $::env(ECO_ROUTE_RESTARTS) [list route $report]]
 }
 
-set report $::env(REPORTS_DIR)/6_eco_drc.rpt
-set violations [route_with_restarts $report]
-utl::info FLW 972 "ECO route: $violations violations"
-write_db $::env(RESULTS_DIR)/6_eco_droute.odb
+proc save_route {report} {
+    write_db $::env(RESULTS_DIR)/6_eco_droute.odb
+    file copy -force $report $::env(REPORTS_DIR)/6_eco_droute_drc.rpt
+}
+
+if {$resume} {
+    set report $::env(REPORTS_DIR)/6_eco_droute_drc.rpt
+    set violations [llength [route_markers $report]]
+    utl::info FLW 971 "ECO route resumed from 6_eco_droute.odb: $violations violations"
+} else {
+    set report $::env(REPORTS_DIR)/6_eco_drc.rpt
+    set violations [route_with_restarts $report]
+    utl::info FLW 972 "ECO route: $violations violations"
+    save_route $report
+}
 
 # Markers that the schedule leaves are cleared by routing their nets again,
 # together with every net whose guides come within the margin of a marker,
 # a margin that grows with each round. The neighbours give the router room
-# where the first try stuck: run 41's repair stopped at 3 markers in one
-# spot, and run 59's first round, which rerouted only the markers' own
-# nets, ended on the same 7 markers. The database is written after the
-# route and after each round.
+# where the first try stuck (run 41's repair stopped at 3 markers in one
+# spot). A cell that holds a marker is mirrored first, and its nets are
+# routed again too: run 61's first round rerouted 256 nets around two
+# markers at cells' own pins and ended on the same two.
 for {set round 1} {$violations > 0 && $round <= $::env(ECO_FIX_ROUNDS)} {incr round} {
+    set markers [route_markers $report]
     lassign [report_markers $report] nets boxes
+    set mirrored [mirror_marker_cells $markers]
+    foreach inst $mirrored {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+    }
     set nets [concat $nets [nets_near $boxes [expr {$::env(ECO_FIX_MARGIN) * $round}]]]
     set names [dict create]
     foreach net $nets {
@@ -87,8 +111,8 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_FIX_ROUNDS)} {incr ro
     }
     set report $::env(REPORTS_DIR)/6_eco_fix${round}_drc.rpt
     set violations [route_with_restarts $report]
-    utl::info FLW 973 "repair round $round: wires taken off [dict size $names] nets, $violations violations"
-    write_db $::env(RESULTS_DIR)/6_eco_droute.odb
+    utl::info FLW 973 "repair round $round: [llength $mirrored] cells mirrored, wires taken off [dict size $names] nets, $violations violations"
+    save_route $report
 }
 
 if {$violations > 0} {
