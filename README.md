@@ -29,11 +29,29 @@ with its figure and run in `signoff/pending`.
   control mutant holds the successor-ready term of the order unit's
   `candidate_succ_ready` at 0. By reasoning that term is redundant, since a
   set `succ_ready` bit implies the ready bit of its node from the same
-  lookup at the same edge, but this is not proved. The other four
-  survivors of this draw (in the bank's tracker and lookup, the commit
-  unit's return error and the top's stray-snoop count) were not analysed.
-  The one-bank release rate is 491.0 writes per kcycle against 500
-  (`signoff/pending`).
+  lookup at the same edge, but this is not proved. A proof would need the
+  rule that a node is enqueued only while no queue holds it, which the
+  ingress and commit units keep, and the sign-off command's own proof of
+  it stopped undecided. The one-bank release rate is 491.0 writes per
+  kcycle against 500 (`signoff/pending`).
+- Mutant survivors at the top: two of the other four are proved
+  equivalent by `scripts/mutant_proofs.py`, which `make ci-tests` runs.
+  The bias row's zero field inverted on a flip to device (survivor 6)
+  reaches no output of `iwt_bank_lookup`, by its bit-level fan-out with
+  the SRAM model mapped to flops. The tracker's sent select taken without
+  `ord_ready_valid` at entries 16 and 48 (survivor 3) gives the unit's own
+  outputs in every cycle from a start of zeros, by PDR on a miter. That
+  proof assumes that no write is allocated at the edge after a reset
+  edge, which the bank's `b1_valid` reset ensures. The remaining two, the
+  valid term of the commit unit's `err_return` (survivor 11) and bank 3's
+  stray-snoop register at the top (survivor 16), change an output, by
+  analysis, only after an `rst_n` pulse shorter than the four cycles of
+  the interface specification, section 6.1. A one-cycle pulse at the right cycle leaves a returned line
+  or a snoop request between the top and a bank, and the slice then
+  counts it in `ERR_RETURN` or `ERR_SNOOP` where the mutant reads 0. The
+  bench does not drive such a pulse, because the interface forbids it and
+  the bank's own checks fail on it (`iwt_bank_buffer` finds its idle
+  return port non-zero after a pulse that meets a return).
 - Snoop responses: the snoop arbiter passes a response on only for an id
   whose request has left the snoop port, and counts any other response as
   a stray in `ERR_SNOOP` (datasheet 6.4). The bench's `errors` run sends a
