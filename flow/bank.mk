@@ -139,45 +139,57 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 # parasitics and the new and resized cells placed with the rest locked, in
 # flow/iwt_bank/eco.tcl. The changed nets are routed globally, the clock
 # tree's again on the clock layers alone, and then in detail in
-# flow/iwt_bank/eco_route.tcl, into the flow variant eco.
-BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/iwt_bank/eco
+# flow/iwt_bank/eco_route.tcl. The stage runs twice, into the flow variants
+# eco and eco2. The second pass repairs on the first pass's extraction,
+# because the router can take a repaired net far from its global route (in
+# run 61 a new net of 35 um took 114 um of wire, 163 ps at SS).
+BANK_ECO_RESULTS  := $(BANK_WORK)/results/asap7/iwt_bank/eco
+BANK_ECO2_RESULTS := $(BANK_WORK)/results/asap7/iwt_bank/eco2
 
-# The ECO stage's database is the bank's final one: the top, its views,
+# The second pass's database is the bank's final one: the top, its views,
 # sign-off and the own checks read it
-BANK_FINAL := $(BANK_ECO_RESULTS)
+BANK_FINAL := $(BANK_ECO2_RESULTS)
 
 .PHONY: bank-eco
-bank-eco: $(BANK_ECO_RESULTS)/6_final.gds
+bank-eco: $(BANK_FINAL)/6_final.gds
 
 include flow/iwt_bank/eco.mk
 $(eval $(call content_stamp,bank-eco,flow/iwt_bank/eco.tcl flow/common/hold_cells.tcl flow/iwt_bank/eco_route.tcl flow/common/route_markers.tcl flow/common/route_restarts.tcl flow/iwt_bank/clock_repair.tcl \
     flow/common/clock_route.py flow/iwt_bank/eco.mk flow/iwt_bank/hold.mk flow/iwt_bank/route.mk flow/iwt_bank/detail.mk))
-$(BANK_ECO_RESULTS)/6_eco_grt.odb: $(BANK_RESULTS)/6_final.odb $(STAMPS)/bank-eco.sha
-	mkdir -p $(BANK_ECO_RESULTS)
-	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
-	$(BANK_ORFS) FLOW_VARIANT=eco NUM_CORES=$(BANK_ECO_THREADS) SIGNOFF_MODE=func_aged \
-	    ECO_SOURCE=$(BANK_RESULTS)/6_final.odb ECO_SPEF=$(BANK_RESULTS)/6_final.spef \
+
+# One pass: flow variant, source results, the source route's last marker
+# report, and the cells that the source's route mirrored
+define bank_eco_pass
+$(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_eco_grt.odb: $(2)/6_final.odb $(STAMPS)/bank-eco.sha
+	mkdir -p $(BANK_WORK)/results/asap7/iwt_bank/$(1)
+	cp $(BANK_RESULTS)/5_route.sdc $(BANK_WORK)/results/asap7/iwt_bank/$(1)/5_route.sdc
+	$(BANK_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(BANK_ECO_THREADS) SIGNOFF_MODE=func_aged \
+	    ECO_SOURCE=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
 	    ECO_SLEW_MARGIN=$(BANK_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(BANK_ECO_CAP_MARGIN) \
 	    ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) HOLD_DELAY_CELLS='$(BANK_HOLD_DELAY_CELLS)' \
 	    ECO_CLOCK_ROOT_CELL=$(BANK_ECO_CLOCK_ROOT_CELL) ECO_LONE_SINK_DISTANCE=$(BANK_ECO_LONE_SINK_DISTANCE) \
 	    ECO_PORT_SEGMENT=$(BANK_ECO_PORT_SEGMENT) ECO_PORT_BUFFER_CELL=$(BANK_ECO_PORT_BUFFER_CELL) \
-	    ECO_CLOCK_ACCESS=$(BANK_ECO_CLOCK_ACCESS) ECO_ROUTE_MARKERS=$(BANK_REPORTS)/5_route_drc.rpt \
+	    ECO_CLOCK_ACCESS=$(BANK_ECO_CLOCK_ACCESS) ECO_ROUTE_MARKERS=$(3) ECO_MIRRORED="$(4)" \
 	    ECO_GLOBAL_ROUTE='$(BANK_ECO_GLOBAL_ROUTE)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	$(BANK_ORFS) FLOW_VARIANT=eco CLOCK_ROUTE_IN=$@ CLOCK_ROUTE_OUT=$@ CLOCK_ROUTE_LAYERS='$(BANK_CLOCK_LAYERS)' \
+	$(BANK_ORFS) FLOW_VARIANT=$(1) CLOCK_ROUTE_IN=$$@ CLOCK_ROUTE_OUT=$$@ CLOCK_ROUTE_LAYERS='$(BANK_CLOCK_LAYERS)' \
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/clock_route.py RUN_LOG_NAME_STEM=6_eco_clock_route
 
-$(BANK_ECO_RESULTS)/6_1_fill.odb: $(BANK_ECO_RESULTS)/6_eco_grt.odb
-	$(BANK_ORFS) FLOW_VARIANT=eco NUM_CORES=$(BANK_ECO_THREADS) SIGNOFF_MODE=func_aged \
+$(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_1_fill.odb: $(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_eco_grt.odb
+	$(BANK_ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(BANK_ECO_THREADS) SIGNOFF_MODE=func_aged \
 	    ECO_DETAIL_ROUNDS=$(BANK_ECO_DETAIL_ROUNDS) ECO_ROUTE_RESTARTS=$(BANK_ECO_ROUTE_RESTARTS) \
 	    ECO_FIX_ROUNDS=$(BANK_ECO_FIX_ROUNDS) ECO_FIX_MARGIN=$(BANK_ECO_FIX_MARGIN) ECO_ROUTE_RESUME=$(BANK_ECO_ROUTE_RESUME) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/iwt_bank/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 
-$(BANK_ECO_RESULTS)/6_final.odb: $(BANK_ECO_RESULTS)/6_1_fill.odb
-	$(BANK_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+$(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_final.odb: $(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_1_fill.odb
+	$(BANK_ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
 
-$(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_final.odb
-	$(BANK_ORFS) FLOW_VARIANT=eco GDS_ALLOW_EMPTY='fake.*' do-gds
+$(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_final.gds: $(BANK_WORK)/results/asap7/iwt_bank/$(1)/6_final.odb
+	$(BANK_ORFS) FLOW_VARIANT=$(1) GDS_ALLOW_EMPTY='fake.*' do-gds
+endef
+
+$(eval $(call bank_eco_pass,eco,$(BANK_RESULTS),$(BANK_REPORTS)/5_route_drc.rpt,))
+$(eval $(call bank_eco_pass,eco2,$(BANK_ECO_RESULTS),$(BANK_WORK)/reports/asap7/iwt_bank/eco/6_eco_droute_drc.rpt,$(BANK_ECO_RESULTS)/6_eco_mirrored.txt))
 
 # ---------------------------------------------------------------------------
 # Checks

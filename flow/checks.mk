@@ -11,7 +11,7 @@ CHECK_START ?= 2_floorplan
 CHECK_JOBS  ?= 4
 CHECKS_OUT  := $(abspath $(BUILD))/checks
 
-CHECK_RESULTS = $(or $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS)),$(if $(filter bank-eco,$(LEVEL)),$(BANK_ECO_RESULTS)),\
+CHECK_RESULTS = $(or $(if $(filter bank,$(LEVEL)),$(BANK_RESULTS)),$(if $(filter bank-eco,$(LEVEL)),$(BANK_FINAL)),\
                     $(if $(filter top,$(LEVEL)),$(TOP_RESULTS)),$(error LEVEL is bank, bank-eco or top, not $(LEVEL)))
 
 # The ECO stage starts from the routed bank, so its cells are counted from

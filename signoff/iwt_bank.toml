@@ -78,5 +78,5 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [files]
 synth = "build/flow-bank/results/asap7/iwt_bank/base/1_2_yosys.v"
-odb   = "build/flow-bank/results/asap7/iwt_bank/eco/6_final.odb"
-gds   = "build/flow-bank/results/asap7/iwt_bank/eco/6_final.gds"
+odb   = "build/flow-bank/results/asap7/iwt_bank/eco2/6_final.odb"
+gds   = "build/flow-bank/results/asap7/iwt_bank/eco2/6_final.gds"

@@ -17,7 +17,7 @@ to_ns    = "window_end_ns"
 [[macro]]
 name = "iwt_bank"
 lef  = "build/flow-bank/abstract/iwt_bank.lef"
-gds  = "build/flow-bank/results/asap7/iwt_bank/eco/6_final.gds"
+gds  = "build/flow-bank/results/asap7/iwt_bank/eco2/6_final.gds"
 lib  = { slow = "build/flow-bank/abstract/iwt_bank_slow.lib", fast = "build/flow-bank/abstract/iwt_bank_fast.lib", typical = "build/flow-bank/abstract/iwt_bank_typical.lib" }
 
 # Register files of the order unit

@@ -92,6 +92,34 @@ if {![grt::have_routes]} {
     utl::error FLW 955 "no global routes in $::env(ECO_SOURCE)"
 }
 
+# Cells that the source's route mirrored
+# A cell mirrored in the route's repair rounds keeps its nets' old guides,
+# which can miss its moved pins, and the repair then stops on such a net
+# (RSZ-0074 in run 63, on a net of a cell that run 61 mirrored). Those nets
+# keep their wires and are left out of the repair.
+set kept_nets {}
+if {$::env(ECO_MIRRORED) ne ""} {
+    set file [open $::env(ECO_MIRRORED)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 962 "mirrored cell $name of $::env(ECO_MIRRORED) is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend kept_nets [$net getName]
+            }
+        }
+    }
+    close $file
+}
+if {[llength $kept_nets]} {
+    set_dont_touch [get_nets $kept_nets]
+}
+utl::info FLW 961 "nets of cells that the source's route mirrored, left out of the repair: [llength $kept_nets]"
+
 # Nets keep their extracted parasitics until a repair changes them, and a
 # changed net is then estimated from its global route
 est::set_parasitics_src detailed_routing
@@ -221,6 +249,9 @@ report_worst_slack -max -digits 2
 report_tns -digits 2
 report_worst_slack -min -digits 2
 report_check_types -max_slew -max_capacitance -violators -digits 2 > $::env(REPORTS_DIR)/eco_repaired_drv.rpt
+if {[llength $kept_nets]} {
+    unset_dont_touch [get_nets $kept_nets]
+}
 
 # ---------------------------------------------------------------------------
 # Markers that the route stage left

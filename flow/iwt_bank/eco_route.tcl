@@ -66,6 +66,13 @@ proc route_with_restarts {report} {
     return [detailed_route_restarting $::env(ECO_ROUTE_RESTARTS) [list route $report]]
 }
 
+# Cells mirrored here are listed for the next ECO pass, whose global route
+# must route their nets afresh
+set mirrored_list $::env(RESULTS_DIR)/6_eco_mirrored.txt
+if {!$resume} {
+    close [open $mirrored_list w]
+}
+
 proc save_route {report} {
     write_db $::env(RESULTS_DIR)/6_eco_droute.odb
     file copy -force $report $::env(REPORTS_DIR)/6_eco_droute_drc.rpt
@@ -93,6 +100,11 @@ for {set round 1} {$violations > 0 && $round <= $::env(ECO_FIX_ROUNDS)} {incr ro
     set markers [route_markers $report]
     lassign [report_markers $report] nets boxes
     set mirrored [mirror_marker_cells $markers]
+    set file [open $mirrored_list a]
+    foreach inst $mirrored {
+        puts $file [$inst getName]
+    }
+    close $file
     foreach inst $mirrored {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
