@@ -39,7 +39,7 @@ the cross. The outlines that matter to integration are listed below.
 ======================== ================ ================ ====== ===========================================
 Outline                  Bank die (um)    Top die (um)     Aspect Source
 ======================== ================ ================ ====== ===========================================
-current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank routed in run 57, top placed in run 58
+current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank final in run 63, top placed in run 58
 last routed top          126.36 x 123.66  274.9 x 399.6    1.45   run 44, on a cross of 150 by 20 um
 ======================== ================ ================ ====== ===========================================
 
@@ -442,8 +442,9 @@ The notes below apply to the views:
   so they belong to that database alone;
 - the chain description of section 5 is not among the views.
 
-The bank's final database is run 57's ECO stage. Its views by the current
-scripts were written for run 60's top placement.
+The bank's final database is the second pass of its ECO stage (run 63),
+and its views of all three corners were written from it by the current
+scripts.
 No top on the current RTL has been routed, so the top's views would come
 from a new build of the top.
 
@@ -457,20 +458,20 @@ must be zero. The latest figures are listed below, at SS in ``func_aged``
 unless a corner is named.
 
 =================================== =========================== ============================= =======
-Figure                              Bank (run 57)               Top (run 44)                  Limit
+Figure                              Bank (run 63)               Top (run 44)                  Limit
 =================================== =========================== ============================= =======
-verdict                             FAIL, ECO database          OPEN                          PASS
-worst setup slack                   -17.7 ps, 29 endpoints      -560.5 ps est., 1,482         0 ps
+verdict                             PASS                        OPEN                          PASS
+worst setup slack                   +14.0 ps                    -560.5 ps est., 1,482         0 ps
                                                                 endpoints
-worst hold slack                    -3.2 ps at FF               -213.2 ps est.; -156.1 ps at  0 ps
+worst hold slack                    +5.5 ps at FF               -213.2 ps est.; -156.1 ps at  0 ps
                                                                 FF
 flat timing across both levels      \-                          setup -560.5 ps, hold         0 ps
                                                                 -218.4 ps est.
-clock nets above the leaf level     5 of 255                    29 of 392                     0
+clock nets above the leaf level     7 of 255                    29 of 392                     0
 below their layers
-slew over 80 ps at SS               11 pins                     10,898 pins                   0
-SLVT share of cells                 7.9%                        15.3%                         35%
-hold-buffer share of cell area      3.0%                        2.6%                          10%
+slew over 80 ps at SS               0 pins                      10,898 pins                   0
+SLVT share of cells                 8.0%                        15.3%                         35%
+hold-buffer share of cell area      2.8%                        2.6%                          10%
 =================================== =========================== ============================= =======
 
 The bank's clock layers are M5 and M6 and the top's M6 and M7 (limits).
@@ -486,17 +487,20 @@ sign-off check stands in ``signoff/pending`` with its figure.
 === ======================================================== ====================================================
 No. Item                                                     State
 === ======================================================== ====================================================
-1   bank sign-off                                            the final database routes clean and fails slack,
-                                                             clocks and electrical (run 57)
-2   bank built from the current RTL                          final database and views (run 57)
+1   bank sign-off                                            signed off on the final database (run 63); its
+                                                             clock-layer count is 7, against 0
+2   bank built from the current RTL                          final database and views (run 63)
 3   top sign-off                                             open on equivalence, RTL, routing, IR, DRC, LVS,
                                                              slack, clocks, electrical and levels (run 44)
-4   top on the current outline                               placed and routed globally with 1 overflow at
-                                                             -428.1 ps (run 58), never routed in detail
+4   top on the current outline                               tree and global route on run 60's placement: no
+                                                             overflow, setup -535.9 ps on the global routes,
+                                                             5,331 hold misses after 7,696 hold buffers (run
+                                                             62), never routed in detail
 5   clock insertion and skew                                 above 595 ps, 710 ps and 100 ps at both clocks
                                                              (section 3)
-6   clock nets below their layers                            not taken on a current database; 29 at the top in
-                                                             run 44, against 0
+6   clock nets below their layers                            7 of 255 at the bank (run 63); not taken on a top
+                                                             of the current RTL, 29 at the top in run 44,
+                                                             against 0
 7   static IR drop at the top                                2.15% and 2.29% est. against 1.5% (run 44)
 8   top starting utilization                                 10.0% against its 10.0% target (run 56)
 9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once

@@ -1606,7 +1606,8 @@ for hold repair alone. HB4xp67 gives 38.5 ps at FF for 0.102 um2, where a
 BUFx2 gives 14.4 ps for 0.073 um2, so the bank's inputs, which are timed for
 hold from the mean clock arrival, take about a third as many cells under
 the port row (run 57). The bank repairs hold to 10 ps past zero through
-global routing and to 5 ps in its ECO stage on the routed database.
+global routing and to 5 ps in each of the two passes of its ECO stage on
+the routed database.
 
 12.2 Bench cases for consecutive grants
 ---------------------------------------

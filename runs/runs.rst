@@ -115,4 +115,8 @@ Run Level    Entries Stage     WNS     TNS        Hold  Overflow DRC    Area    
 58  iwt_top  64      placement -428.1  -143,396   \-    1        \-     10,898       ``58-top-reset-copies.rst``
 59  iwt_bank 64      eco       +20.1   0          +6.0  \-       7      \-           ``59-bank-eco-ports-and-clock.rst``
 60  iwt_top  64      placement -156.6  -58,260    \-    13       \-     11,014       ``60-top-shallow-order-logic.rst``
+61  iwt_bank 64      eco       +20.1   0          +6.0  \-       0      6,510        ``61-bank-eco-mirrored-cells.rst``
+62  iwt_top  64      cts       -693.4  -1,330,484 \-    \-       \-     \-           ``62-top-tree-on-shallow-logic.rst``
+62  iwt_top  64      grt       -535.9  -917,773   \-    0        \-     \-           ``62-top-tree-on-shallow-logic.rst``
+63  iwt_bank 64      eco       +21.9   0          +5.3  \-       0      6,513        ``63-bank-eco-second-pass.rst``
 === ======== ======= ========= ======= ========== ===== ======== ====== ============ ==============================

@@ -14,13 +14,16 @@ The picture is the flow's own view of `iwt_top` after placement on the
 current outline (run 60): the four banks in the quadrants, the spine across
 the middle with the ingress unit at its west end and the commit unit at its
 east end, and the order unit's fence in the channel at the centre, between
-its two link register files. `runs/pictures/bank_run57.png` shows the bank
-after detailed routing, with its fill (run 57). No top on the current RTL has been routed.
+its two link register files. `runs/pictures/bank_run63.png` shows the bank's
+final database, drawn by the same script from its DEF (run 63). No top on
+the current RTL has been routed in detail.
 
 ## Status
 
-The design is **not signed off** at either level. Each open item is listed
-with its figure and run in `signoff/pending`.
+The bank `iwt_bank` is **signed off**: the sign-off command gives SIGNOFF
+PASS on its final database (run 63). The top `iwt_top` is **not signed
+off**. Each open item is listed with its figure and run in
+`signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
   branch coverage is 100% at both levels (top 1,409 lines and 493
@@ -69,52 +72,49 @@ with its figure and run in `signoff/pending`.
 - Clock slew: the bank's ECO stage repairs every clock net to the 50 ps
   clock transition less its 10% margin, and the tree report counts every
   tree pin against 50 ps.
-- Bank (run 57): hold repair now takes the kit's delay cells, which
-  emptied the rows under the north port row where run 53's markers lay
-  (95% of their area filled before, 60% now). The bank routed to 4
-  violations at one spot, setup -3.88 ps at SS in `func_aged` by the
-  flow's timer. The sign-off command on that routed database fails
-  routing (the 4 markers), slack (setup -3.9 ps at 10 of 14,842
-  endpoints; hold met in every mode), clocks (60.6 ps at one lockup
-  latch's clock pin at TT against 50 ps) and electrical (26 pins over
-  80 ps at SS, worst 141.8 ps at `scan_out[2]`), and passes the other 23
-  checks, drc, LVS and IR among them. The ECO stage then routed its 253
-  changed cells clean, and the sign-off command on that final database
-  (run 57) passes 23 checks, routing, drc, LVS, IR, equivalence and gate
-  simulation among them, and stays open on slack (setup -17.7 ps at 29
-  endpoints and hold -3.2 ps at FF at 8, where the ECO's own estimate had
-  read +10.6 and +5.1 ps), clocks (60.1 ps at the same lockup latch pin)
-  and electrical (11 pins over 80 ps at SS, worst 156.0 ps at
-  `scan_out[2]`). Five clock nets above the leaf lie below the clock
-  layers. The scan chains shift clean in simulation of the final netlist,
-  and the views of all three corners were written from it.
-- Bank ECO (run 59): the ECO stage now puts a root buffer ahead of the
-  clock port's buffer copies, moves a clock buffer with one distant sink
-  halfway to it, buffers output ports far from their drivers, routes
-  again the clock nets that lie below their layers, and repairs setup
-  20 ps past zero. Its run from run 57's routed database changed 134
-  cells (estimate setup +20.1 ps, hold +6.0 ps) and was stopped in its
-  second route repair round with 7 markers, so the bank's final database
-  is still run 57's ECO stage. A clean `make` runs this ECO stage,
-  which fails while a marker is left.
+- Bank (runs 61 and 63): the ECO stage runs in two passes on the routed
+  bank. The first pass, from the route stage's database, puts a root
+  buffer ahead of the clock port's buffer copies, moves a clock buffer
+  with one distant sink halfway to it, buffers output ports far from
+  their drivers, and repairs setup 20 ps past zero and hold to 5 ps. A
+  cell that holds a router marker at one of its own pins is mirrored in
+  place, which cleared the M2 end-of-line pair that rerouting had kept
+  (run 61). The second pass repairs on the first pass's extraction,
+  because the router had taken new nets far from their global routes
+  (8 pins over 80 ps in run 61). The sign-off command on the second
+  pass's database gives SIGNOFF PASS with 27 checks (run 63): setup
+  +14.0 ps at SS in `func_aged`, hold +5.5 ps at FF, clock slew at most
+  33.9 ps, no pin over 80 ps, static drop 0.454%, and routing, drc and
+  LVS clean. The scan chains shift clean in simulation of the final
+  netlist, and the views of all three corners were written from it. The
+  own clock-layer check still finds 7 of 255 clock nets above the leaf
+  with more wire under M5 than their pins allow (`signoff/pending`).
 - Core reset: the top's core reset is nine registers on one stage, one
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
   bench's `resets` run fails when any one copy is held high.
-- Top (run 60): the order unit's pickers, write port and ready lookups
-  were made shallower with no change of behaviour in any cycle, and the
-  current RTL places at -156.6 ps with ideal clocks (TNS -58,260 ps,
-  against -428.1 ps and -143,396 ps in run 58). Global routing of the
-  placement overflows by 13. The worst paths lie behind the link files'
-  read (`read_valid_a`, `look_last`, `succ_ready`), which only a further
-  read stage would clear, at the cost of the datasheet's latency bounds.
-  The `scan_out` nets reach up to 1.09 ns of slew after placement, because
-  the placement's repair passes over nets into output ports. No tree,
-  detailed route or sign-off has been run on the current RTL, so the
-  top's last whole sign-off remains run 44's, on the previous order unit.
+- Top (runs 60 and 62): the order unit's pickers, write port and ready
+  lookups were made shallower with no change of behaviour in any cycle,
+  and the current RTL places at -156.6 ps with ideal clocks (TNS
+  -58,260 ps, against -428.1 ps and -143,396 ps in run 58). The worst
+  paths lie behind the link files' read (`read_valid_a`, `look_last`,
+  `succ_ready`), which only a further read stage would clear, at the
+  cost of the datasheet's latency bounds. The placement's repair puts
+  63,444 buffers on 14,836 nets, mostly chains of the smallest buffers in
+  the order unit, and removing those chains on the failing paths and
+  repairing again did not improve the slack in a trial on run 60's
+  database (run 62's record). The `scan_out` nets reach up to 1.09 ns of slew after
+  placement, because the placement's repair passes over nets into output
+  ports. With its tree and global routes the same placement routes with
+  no overflow but reads -535.9 ps at 6,720 endpoints, and hold repair
+  stops at its 5% limit with 5,331 misses left (run 62, stopped in the
+  global-route repair). No detailed route or sign-off has been run on
+  the current RTL, so the top's last whole sign-off remains run 44's, on
+  the previous order unit.
 - Acceptance (Statement of Work: Kunzite-IWT Long-Life Closure, section
-  Hand-over and acceptance): not met. Neither level signs off under the
-  aged set-up. The clock-layer count has not been taken on a final database of either level in this state of the design.
+  Hand-over and acceptance): not met. The bank signs off under the aged
+  set-up, the top does not, and the clock-layer count is 7 at the bank
+  (run 63) and has not been taken on a top of the current RTL.
 
 ## Targets and results
 
@@ -133,12 +133,12 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | 104,000 in the locked limits | 74,680 (order unit 48,733) | top synthesis of run 60, current RTL |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -156.6 ps (missed) | run 60, ideal clocks |
 | Top global-route overflow | 0 | 13 on the current outline (missed) | run 60, placement only |
-| Bank routed setup and hold, all modes | 0 ps | setup -17.7 ps at SS in `func_aged` (29 endpoints), hold -3.2 ps at FF (8 endpoints) (missed) | sign-off slack on run 57's ECO database |
-| Bank clock slew | 50 ps | 60.1 ps at one lockup latch's clock pin at TT, all others within (missed) | sign-off clocks on run 57's ECO database |
-| Clock nets above the leaf below their layers | 0 | bank 5 of 255 (missed, run 57); top not measured on the current RTL | `scripts/check_clocks.py layers` |
-| Static IR drop | 0.5% bank, 1.5% top | bank passes (run 57, ECO database); top not measured on the current RTL | sign-off ir |
-| SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank 7.9% (run 57) | `scripts/check_cells.py` |
-| Hold-buffer area | at most 10% | bank 3.0% (1,995 buffers, run 57); top not measured on the current RTL | `scripts/check_cells.py` |
+| Bank routed setup and hold, all modes | 0 ps | setup +14.0 ps at SS in `func_aged`, hold +5.5 ps at FF | sign-off slack on run 63's database |
+| Bank clock slew | 50 ps | 33.9 ps at TT | sign-off clocks on run 63's database |
+| Clock nets above the leaf below their layers | 0 | bank 7 of 255 (missed, run 63); top not measured on the current RTL | `scripts/check_clocks.py layers` |
+| Static IR drop | 0.5% bank, 1.5% top | bank 0.454% on VDD and VSS (run 63); top not measured on the current RTL | sign-off ir |
+| SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank 8.0% (run 63) | `scripts/check_cells.py` |
+| Hold-buffer area | at most 10% | bank 2.8% (1,858 buffers, run 63); top not measured on the current RTL | `scripts/check_cells.py` |
 | Top starting utilization | 10.0% (datasheet 10.2) | 10.0% (11,869 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, run 56 floorplan |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank, current RTL |
