@@ -98,7 +98,7 @@ if {![grt::have_routes]} {
 # (RSZ-0074 in run 63, on a net of a cell that run 61 mirrored). Those nets
 # keep their wires and are left out of the repair.
 set kept_nets {}
-if {$::env(ECO_MIRRORED) ne ""} {
+if {[info exists ::env(ECO_MIRRORED)] && $::env(ECO_MIRRORED) ne ""} {
     set file [open $::env(ECO_MIRRORED)]
     foreach name [split [string trim [read $file]] \n] {
         if {$name eq ""} continue
