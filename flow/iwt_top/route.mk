@@ -18,9 +18,13 @@ TOP_INCREMENTAL_ROUNDS := 5
 # routing cannot insert any. Antennas are judged by sign-off.
 TOP_SKIP_ANTENNA_REPAIR := 1
 
-# Repair after global routing, on the routes' parasitics: slew and
-# capacitance first, then one pass of setup repair and the bounded hold
-# repair (flow/iwt_top/repair.tcl). Without it, run 44 signed off with
-# 10,898 slew pins, and run 50's worst global-route path ended at a clock
-# gate enable with a 218 ps slew from a NOR2x1 driving 14 fF.
-TOP_SKIP_INCREMENTAL_REPAIR := 0
+# Repair after global routing is off. On the current RTL's tree (run 62)
+# its slew repair took 56 minutes on eight threads for 3,118 buffers, its
+# one setup pass took -535.9 ps to -308.1 ps, and its hold repair then
+# added about two buffers a round with the divider's phase register
+# stuck at -169.6 ps, so the stage did not end in 3.7 hours. The
+# routed top is signed off with what the tree stage left; the misses are
+# listed, not repaired here. Set to 0, the stage repairs slew and
+# capacitance, then one pass of setup and the bounded hold repair
+# (flow/iwt_top/repair.tcl) on the routes' parasitics.
+TOP_SKIP_INCREMENTAL_REPAIR := 1
