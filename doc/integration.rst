@@ -39,8 +39,7 @@ the cross. The outlines that matter to integration are listed below.
 ======================== ================ ================ ====== ===========================================
 Outline                  Bank die (um)    Top die (um)     Aspect Source
 ======================== ================ ================ ====== ===========================================
-current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank final in run 63, top placed in run 58
-last routed top          126.36 x 123.66  274.9 x 399.6    1.45   run 44, on a cross of 150 by 20 um
+current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank final in run 63, top routed in run 64
 ======================== ================ ================ ====== ===========================================
 
 On the current settings the spine runs from y = 129.33 to 319.41 um and the
@@ -171,25 +170,27 @@ margin                          45 ps
 total to the latest register    595 ps   limit
 =============================== ======== ====================================================
 
-No built tree meets the budget yet. The figures measured so far are listed
-below, all at SS.
+No built tree meets the budget yet. The figures of the routed top of the
+current RTL (run 64, ``scripts/check_clocks.py insertion`` on both levels'
+final databases, late arrivals in ``func_aged``) are listed below.
 
 ===================================== ================ ============ =============================================
 Figure                                Value            Limit        Source
 ===================================== ================ ============ =============================================
-insertion, latest register            1,138.3 ps est.  595 ps       run 44, routed, with run 41's bank
-skew across both levels               669.7 ps est.    100 ps       run 44; 424.7 ps at FF
-median register arrival               830.2 ps est.                 run 44, the flow's figure after the tree
-port to root, bank's own tree         195 ps, 329 to                run 42, the tree stage's clock path
-                                      369 ps est.
-median of the top's registers         484.9 ps est.                 run 48 try h, trunk after the tree, the
-                                                                    flow's wire estimate on M6; not routed
-the same, kit's default clock wire    610.4 ps est.                 run 48 try h; latest register 691.4 ps
+``clk`` insertion, latest register    697.2 ps est.    595 ps       run 64 at SS, ``u_order/succ_valid[28]``
+``clk`` skew across both levels       322.8 ps est.    100 ps       run 64 at SS, from ``scan_lockup_2_18``;
+                                                                    241.2 ps at FF
+``clk`` at the banks' registers       511.8 to         \-           run 64 at SS, about 115 ps inside each bank
+                                      669.9 ps est.
+``clk`` at the top's registers        374.4 to         \-           run 64 at SS
+                                      697.2 ps est.
+``cfg_clk`` insertion and skew        466.3 ps and     710 ps and   run 64 at SS
+                                      3.7 ps est.      100 ps
 ===================================== ================ ============ =============================================
 
-Until a routed run on the trunk of run 48 exists, the integrator should
-take the latency from the delivered Liberty view of the corner and mode
-used and balance the die's tree to it, rather than from the budget.
+The integrator should take the latency from the delivered Liberty view of
+the corner and mode used and balance the die's tree to it, rather than
+from the budget.
 
 3.3 ``cfg_clk`` and ``cfg_phase``
 ---------------------------------
@@ -329,11 +330,11 @@ share inside a bank               0.5%               limit
 share at the top                  1.5%               limit
 power of each 64x256 line SRAM    6 mW               limit, 8 in the slice
 power of each other macro         3 mW               limit, 14 in the slice
-bank power at the workload        42.87 mW est.      run 41, sign-off power check
-top power at the workload         240.9 mW est.      run 44, with each bank at its own run's power
-bank drop                         within 0.5% est.   run 41; 0.45% (3.18 mV) in run 28
-top drop                          2.15% on ``VDD``   run 44, at ``u_bank1`` and ``u_bank2``
-                                  and 2.29% on
+bank power at the workload        44.57 mW est.      run 63, sign-off power check
+top power at the workload         254.4 mW est.      run 64, with each bank at its own run's power
+bank drop                         0.454% est.        run 63, on ``VDD`` and ``VSS``
+top drop                          0.86% on ``VDD``   run 64, at ``u_order/u_links_next``
+                                  and 0.99% on
                                   ``VSS`` est.
 ================================= ================== ============================================
 
@@ -371,16 +372,15 @@ port. Inside the top each bank port gives 40% of the
 period (444.4 ps) to the top's registers and spine wires and 60% to the
 bank's own path (``constraints/iwt_bank.sdc``).
 
-The port figures of the last routed top are listed below (run 44, at SS in
-``func_aged``).
+The port figures of the routed top of the current RTL are listed below
+(run 64, at SS in ``func_aged`` unless a corner is named).
 
 =============================== =================== ==================================================
 Figure                          Value               Where
 =============================== =================== ==================================================
-worst output                    -231.4 ps est.      ``cmt_be``, 635 of 732 output endpoints failing
-worst hold                      -213.2 ps est.      ``cmt_ready`` into ``u_commit.read_slot``
-port register skew              197.7 ps est.       against 55.6 ps allowed, at
-                                                    ``u_commit.read_slot[5]``
+worst output                    -151.9 ps           ``cmt_data[464]`` from ``u_commit.read_slot[1]``,
+                                                    316 of 732 output endpoints failing
+worst output hold               -11.4 ps at FF      ``scan_out[5]`` in ``func``
 =============================== =================== ==================================================
 
 8. Hand-off Views
@@ -445,8 +445,8 @@ The notes below apply to the views:
 The bank's final database is the second pass of its ECO stage (run 63),
 and its views of all three corners were written from it by the current
 scripts.
-No top on the current RTL has been routed, so the top's views would come
-from a new build of the top.
+The top's final database is run 64's. The top's views have not been
+written from it, so no view of the slice exists yet (section 10).
 
 9. Sign-off Status and Reported Figures
 =======================================
@@ -458,20 +458,18 @@ must be zero. The latest figures are listed below, at SS in ``func_aged``
 unless a corner is named.
 
 =================================== =========================== ============================= =======
-Figure                              Bank (run 63)               Top (run 44)                  Limit
+Figure                              Bank (run 63)               Top (run 64)                  Limit
 =================================== =========================== ============================= =======
 verdict                             PASS                        OPEN                          PASS
-worst setup slack                   +14.0 ps                    -560.5 ps est., 1,482         0 ps
-                                                                endpoints
-worst hold slack                    +5.5 ps at FF               -213.2 ps est.; -156.1 ps at  0 ps
-                                                                FF
-flat timing across both levels      \-                          setup -560.5 ps, hold         0 ps
-                                                                -218.4 ps est.
-clock nets above the leaf level     7 of 255                    29 of 392                     0
+worst setup slack                   +14.0 ps                    -458.9 ps, 2,946 endpoints    0 ps
+worst hold slack                    +5.5 ps at FF               -132.5 ps at FF               0 ps
+flat timing across both levels      \-                          setup -458.9 ps, hold         0 ps
+                                                                -132.5 ps est.
+clock nets above the leaf level     7 of 255                    53 of 125                     0
 below their layers
-slew over 80 ps at SS               0 pins                      10,898 pins                   0
-SLVT share of cells                 8.0%                        15.3%                         35%
-hold-buffer share of cell area      2.8%                        2.6%                          10%
+slew over 80 ps at SS               0 pins                      11,227 pins                   0
+SLVT share of cells                 8.0%                        16.6%                         35%
+hold-buffer share of cell area      2.8%                        2.9%                          10%
 =================================== =========================== ============================= =======
 
 The bank's clock layers are M5 and M6 and the top's M6 and M7 (limits).
@@ -490,19 +488,20 @@ No. Item                                                     State
 1   bank sign-off                                            signed off on the final database (run 63); its
                                                              clock-layer count is 7, against 0
 2   bank built from the current RTL                          final database and views (run 63)
-3   top sign-off                                             open on equivalence, RTL, routing, IR, DRC, LVS,
-                                                             slack, clocks, electrical and levels (run 44)
-4   top on the current outline                               tree and global route on run 60's placement: no
-                                                             overflow, setup -535.9 ps on the global routes,
-                                                             5,331 hold misses after 7,696 hold buffers (run
-                                                             62), never routed in detail
+3   top sign-off                                             open on routing, DRC, LVS, slack, clocks,
+                                                             electrical and levels (run 64)
+4   top on the current outline                               routed on run 62's tree with no repair after it:
+                                                             22,044 router violations, setup -458.9 ps and hold
+                                                             -132.5 ps (run 64)
 5   clock insertion and skew                                 above 595 ps, 710 ps and 100 ps at both clocks
                                                              (section 3)
-6   clock nets below their layers                            7 of 255 at the bank (run 63); not taken on a top
-                                                             of the current RTL, 29 at the top in run 44,
-                                                             against 0
-7   static IR drop at the top                                2.15% and 2.29% est. against 1.5% (run 44)
-8   top starting utilization                                 10.0% against its 10.0% target (run 56)
+6   clock nets below their layers                            7 of 255 at the bank (run 63) and 53 of 125 at
+                                                             the top (run 64), against 0
+7   setup at FF through the views                            105.8 ps at ``u_clock_divider.phase`` from
+                                                             ``cfg_phase``, where flat timing reads 85.9 ps on
+                                                             the same path, which touches no bank; not traced
+                                                             (run 64)
+8   top starting utilization                                 10.1% against its 10.0% target (run 64)
 9   one queue into one bank                                  491.0 writes per 1000 cycles against 500 once
                                                              ``cmt_ready`` rises on full entries (bench
                                                              ``test=onebank``)

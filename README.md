@@ -8,22 +8,24 @@ first for writes to host-bias pages. It is built in ASAP7 for 900 MHz at the
 slow corner with a long-life aging derate, as a top `iwt_top` with four
 copies of the hardened partition `iwt_bank` and 22 SRAM macros.
 
-![Top level after placement](runs/pictures/top_run60.png)
+![Top level after detailed routing](runs/pictures/top_run64.png)
 
-The picture is the flow's own view of `iwt_top` after placement on the
-current outline (run 60): the four banks in the quadrants, the spine across
+The picture is the flow's own view of `iwt_top` after detailed routing on
+the current RTL (run 64): the four banks in the quadrants, the spine across
 the middle with the ingress unit at its west end and the commit unit at its
 east end, and the order unit's fence in the channel at the centre, between
-its two link register files. `runs/pictures/bank_run63.png` shows the bank's
-final database, drawn by the same script from its DEF (run 63). No top on
-the current RTL has been routed in detail.
+its two link register files. The white crosses are the 22,044 violations
+that the detailed router left, most of them over the order unit.
+`runs/pictures/bank_run63.png` shows the bank's final database, drawn by
+`flow/iwt_top/image.py` from its DEF (run 63).
 
 ## Status
 
 The bank `iwt_bank` is **signed off**: the sign-off command gives SIGNOFF
 PASS on its final database (run 63). The top `iwt_top` is **not signed
-off**. Each open item is listed with its figure and run in
-`signoff/pending`.
+off**: it is routed on the current RTL and the bank's final database (run
+64), and the sign-off command leaves it open. Each open item is listed
+with its figure and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
   branch coverage is 100% at both levels (top 1,409 lines and 493
@@ -93,9 +95,9 @@ off**. Each open item is listed with its figure and run in
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
   bench's `resets` run fails when any one copy is held high.
-- Top (runs 60 and 62): the order unit's pickers, write port and ready
-  lookups were made shallower with no change of behaviour in any cycle,
-  and the current RTL places at -156.6 ps with ideal clocks (TNS
+- Top (runs 60, 62 and 64): the order unit's pickers, write port and
+  ready lookups were made shallower with no change of behaviour in any
+  cycle, and the current RTL places at -156.6 ps with ideal clocks (TNS
   -58,260 ps, against -428.1 ps and -143,396 ps in run 58). The worst
   paths lie behind the link files' read (`read_valid_a`, `look_last`,
   `succ_ready`), which only a further read stage would clear, at the
@@ -103,18 +105,22 @@ off**. Each open item is listed with its figure and run in
   63,444 buffers on 14,836 nets, mostly chains of the smallest buffers in
   the order unit, and removing those chains on the failing paths and
   repairing again did not improve the slack in a trial on run 60's
-  database (run 62's record). The `scan_out` nets reach up to 1.09 ns of slew after
-  placement, because the placement's repair passes over nets into output
-  ports. With its tree and global routes the same placement routes with
-  no overflow but reads -535.9 ps at 6,720 endpoints, and hold repair
-  stops at its 5% limit with 5,331 misses left (run 62, stopped in the
-  global-route repair). No detailed route or sign-off has been run on
-  the current RTL, so the top's last whole sign-off remains run 44's, on
-  the previous order unit.
+  database (run 62's record). The tree stage stops its hold repair at its
+  5% limit with 7,696 buffers (run 62). Run 64 routes that tree with no
+  repair after it, since run 62's repair on the global routes did not end
+  in 3.7 hours: global route with no overflow, detailed route to 22,044
+  violations after two repair rounds. Sign-off on run 64's final database
+  passes the function, equivalence, RTL, gate simulation, power, IR
+  (0.99% at most against 1.5%), macros and corners checks, and stays open
+  on slack (setup -458.9 ps in `func_aged` at SS, hold -132.5 ps at FF),
+  clocks, electrical (11,227 pins over 80 ps at SS), routing, drc, LVS
+  (1,943 shorts from the router's violations) and levels. Flat timing of
+  both levels' final databases gives the same worst setup and hold. The
+  `scan_out` nets still get no buffering at placement.
 - Acceptance (Statement of Work: Kunzite-IWT Long-Life Closure, section
   Hand-over and acceptance): not met. The bank signs off under the aged
-  set-up, the top does not, and the clock-layer count is 7 at the bank
-  (run 63) and has not been taken on a top of the current RTL.
+  set-up and the top does not, and the clock-layer count is 7 at the bank
+  (run 63) and 53 at the top (run 64), against 0.
 
 ## Targets and results
 
@@ -132,14 +138,15 @@ section Targets, and the figures from the runs named in the last column
 | Bank cells at synthesis | about 26,000 | 30,030 (28,008 without buffers and ties, within sign-off's 52,000) | sign-off size check, current RTL |
 | Top cells at synthesis | 104,000 in the locked limits | 74,680 (order unit 48,733) | top synthesis of run 60, current RTL |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -156.6 ps (missed) | run 60, ideal clocks |
-| Top global-route overflow | 0 | 13 on the current outline (missed) | run 60, placement only |
+| Top global-route overflow | 0 | 0 on the current outline | run 64, after the tree (13 on the placement only, run 60) |
 | Bank routed setup and hold, all modes | 0 ps | setup +14.0 ps at SS in `func_aged`, hold +5.5 ps at FF | sign-off slack on run 63's database |
 | Bank clock slew | 50 ps | 33.9 ps at TT | sign-off clocks on run 63's database |
-| Clock nets above the leaf below their layers | 0 | bank 7 of 255 (missed, run 63); top not measured on the current RTL | `scripts/check_clocks.py layers` |
-| Static IR drop | 0.5% bank, 1.5% top | bank 0.454% on VDD and VSS (run 63); top not measured on the current RTL | sign-off ir |
-| SLVT share of cells | at most 35% | top 15.5% placed (run 56); bank 8.0% (run 63) | `scripts/check_cells.py` |
-| Hold-buffer area | at most 10% | bank 2.8% (1,858 buffers, run 63); top not measured on the current RTL | `scripts/check_cells.py` |
-| Top starting utilization | 10.0% (datasheet 10.2) | 10.0% (11,869 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, run 56 floorplan |
+| Top routed setup and hold, all modes | 0 ps | setup -458.9 ps at SS in `func_aged`, hold -132.5 ps at FF in `func_aged` (missed) | sign-off slack and flat timing on run 64's database |
+| Clock nets above the leaf below their layers | 0 | bank 7 of 255 (missed, run 63); top 53 of 125 (missed, run 64) | `scripts/check_clocks.py layers` |
+| Static IR drop | 0.5% bank, 1.5% top | bank 0.454% on VDD and VSS (run 63); top 0.86% on VDD and 0.99% on VSS (run 64) | sign-off ir |
+| SLVT share of cells | at most 35% | top 16.6% (run 64); bank 8.0% (run 63) | `scripts/check_cells.py` |
+| Hold-buffer area | at most 10% | bank 2.8% (1,858 buffers, run 63); top 2.9% (7,696 buffers, run 64) | `scripts/check_cells.py` |
+| Top starting utilization | 10.0% (datasheet 10.2) | 10.1% (11,939 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, floorplan of run 64 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank, current RTL |
 | Line and branch coverage, both levels | 90%, 90% | 100% and 100% at both levels | signoff coverage, current RTL, in CI |
