@@ -378,8 +378,8 @@ The port figures of the routed top of the current RTL are listed below
 =============================== =================== ==================================================
 Figure                          Value               Where
 =============================== =================== ==================================================
-worst output                    -151.9 ps           ``cmt_data[464]`` from ``u_commit.read_slot[1]``,
-                                                    316 of 732 output endpoints failing
+worst output                    -172.8 ps           ``cmt_data[464]`` from ``u_commit.read_slot[1]``,
+                                                    389 of 732 output endpoints failing
 worst output hold               -11.4 ps at FF      ``scan_out[5]`` in ``func``
 =============================== =================== ==================================================
 
@@ -445,8 +445,10 @@ The notes below apply to the views:
 The bank's final database is the second pass of its ECO stage (run 63),
 and its views of all three corners were written from it by the current
 scripts.
-The top's final database is run 64's. The top's views have not been
-written from it, so no view of the slice exists yet (section 10).
+The top's final database is run 64's. ``make view-files`` wrote the 40
+views of both levels from run 63's and run 64's final databases, and
+``scripts/manifest.py`` listed them; the ``views`` target itself, which
+builds both levels first, was not run.
 
 9. Sign-off Status and Reported Figures
 =======================================
@@ -461,13 +463,13 @@ unless a corner is named.
 Figure                              Bank (run 63)               Top (run 64)                  Limit
 =================================== =========================== ============================= =======
 verdict                             PASS                        OPEN                          PASS
-worst setup slack                   +14.0 ps                    -458.9 ps, 2,946 endpoints    0 ps
+worst setup slack                   +14.0 ps                    -458.9 ps, 5,264 endpoints    0 ps
 worst hold slack                    +5.5 ps at FF               -132.5 ps at FF               0 ps
 flat timing across both levels      \-                          setup -458.9 ps, hold         0 ps
                                                                 -132.5 ps est.
 clock nets above the leaf level     7 of 255                    53 of 125                     0
 below their layers
-slew over 80 ps at SS               0 pins                      11,227 pins                   0
+slew over 80 ps at SS               0 pins                      11,237 pins                   0
 SLVT share of cells                 8.0%                        16.6%                         35%
 hold-buffer share of cell area      2.8%                        2.9%                          10%
 =================================== =========================== ============================= =======
@@ -513,7 +515,8 @@ No. Item                                                     State
                                                              bound but sends none there, and no bound is stated
                                                              beside heads of further queues
 11  pipeline model of consecutive grants                     not run (datasheet section 9.3)
-12  hand-off views                                           never built in a recorded run (section 8)
+12  hand-off views                                           written by ``make view-files`` from runs 63 and 64
+                                                             (section 8), not through ``make views``
 13  IR sources at the top                                    sign-off feeds every M9 strap, not the bumps 40 um
                                                              apart, since no sources are named (section 6.1)
 14  scan chain description                                   written beside the built database, not among the

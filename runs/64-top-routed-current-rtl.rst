@@ -102,8 +102,12 @@ removed:
    FAIL  ir           2 of 3 items passed
            fail pending/*: nothing fails under the pending row iwt_top:ir: remove the row
 
-The other checks of the first run read the layout, not the netlist, and
-their figures are listed below with those of the checks run alone.
+The whole run was then made again on the renamed database
+(``signoff run signoff/iwt_top.toml -j 12 --record``). Its figures are
+listed below. The trunk nets now carry their parasitics, so setup and
+slew read worse than in the first run, whose timer took those twelve nets
+as ideal wires: 5,264 failing setup endpoints at SS in ``func_aged`` in
+place of 2,946, at the same worst slack.
 
 ============ ======== ==========================================================
 Check        Result   Run 64
@@ -115,27 +119,28 @@ power        pass     254.4 mW at the workload, each bank at the 44.57 mW of
                       its own run (run 63)
 ir           pass     0.86% on ``VDD`` and 0.99% on ``VSS`` against 1.5%, both
                       at ``u_order/u_links_next``
+parasitics   pass     every net annotated (the first database had failed on
+                      the twelve trunk nets that bore an instance's name)
 macros       pass     11 of 11 items
-slack        open     setup -458.9 ps in ``func_aged`` at SS (2,946 of 33,462
-                      endpoints, 455.6 ns in all), from
+slack        open     setup -458.9 ps in ``func_aged`` at SS (5,264 of 33,462
+                      endpoints, 662.7 ns in all), from
                       ``u_order/succ_node[55][1]`` into
-                      ``u_order/candidate_any[28]``; outputs -151.9 ps at
-                      ``cmt_data[464]`` from ``u_commit.read_slot[1]`` (316 of
+                      ``u_order/candidate_any[28]``; outputs -172.8 ps at
+                      ``cmt_data[464]`` from ``u_commit.read_slot[1]`` (389 of
                       732); hold -127.8 ps at FF in ``func``, from
                       ``u_order/offered[63]`` into the scan input of
-                      ``u_order/head_ready[63]`` (506 endpoints)
-electrical   open     slew over 80 ps at 11,227 pins at SS, 2,606 at TT and
-                      2,009 at FF, worst 563.9 ps at ``wire35893/A``; one pin
-                      over its capacitance, ``u_order/_73913_/Y`` with
-                      24.08 fF against 23.04 fF
+                      ``u_order/head_ready[63]`` (765 endpoints); clock pulse
+                      width -116.6 ps at ``scan_lockup_4_36/CLK``
+electrical   open     slew over 80 ps at 11,237 pins at SS, 2,616 at TT and
+                      2,019 at FF, worst 641.9 ps at ``scan_lockup_4_36/CLK``:
+                      four scan lockup latches take 570 to 642 ps of clock
+                      slew; one pin over its capacitance,
+                      ``u_order/_73913_/Y`` with 24.08 fF against 23.04 fF
 lvs          open     1,943 shorts, ``VDD`` to ``VSS`` among them, from the
                       router's violations
 drc          open     16 of 19 rule items fail in the 387 windows that the
                       deck ran on, most of them M4 spacing, bend and width
                       markers over the order unit
-parasitics   pass     on the renamed database (``--only parasitics``); the first
-                      database had failed on the twelve trunk nets that bore an
-                      instance's name
 ============ ======== ==========================================================
 
 Own checks
@@ -161,6 +166,8 @@ hold buffers           2.9% (7,696 cells, 561.7 of 19,565.2 um2)        pass
 starting utilization   10.1% (11,939.2 um2 over 118,129.0 um2 of rows)  pass
 clock layers           53 of 125 nets above the leaf level below M6     fail
                        and M7, worst ``clk_u_bank1_net`` with 250.9 um
+scan shift             8 of 8 chains shift clean in simulation of the   pass
+                       final netlists of both levels
 ====================== ================================================ ======
 
 The aged report reads the same worst setup (-458.9 ps) and hold
@@ -170,3 +177,26 @@ against -643.4 ns at SS). At FF the worst setup differs: the top through
 the views reads 105.8 ps at ``u_clock_divider.phase`` from ``cfg_phase``,
 where flat timing reads 85.9 ps on the same path. That path touches no
 bank, and the cause of the 19.9 ps was not traced.
+
+Hand-off views
+--------------
+
+``make view-files THREADS=4`` with the final databases held (``make -o``)
+wrote the 40 views of both levels from run 63's bank and run 64's top in
+one-thread sessions, and ``scripts/manifest.py`` listed them with their
+sizes and hashes (``build/views/MANIFEST``). No view was read back into a
+timing run of a die here.
+
+What stays open
+---------------
+
+The top misses setup by 458.9 ps at the order unit's link-file read,
+which only a further read stage in the RTL would clear, and its output
+budgets at the commit port by 172.8 ps, since the register tree puts the
+commit unit's registers about 587 ps into ``clk`` (run 62; 697.2 ps at
+its latest register). Hold misses remain after the tree stage's repair
+stopped at its 5% limit, and nothing repairs slew, hold or setup after the
+tree. The router's 22,044 violations over the order unit give the LVS
+shorts, the drc markers and the routing check's misses. Four scan lockup
+latches take up to 642 ps of clock slew, which also fails their clock
+pulse width.

@@ -111,9 +111,10 @@ with its figure and run in `signoff/pending`.
   in 3.7 hours: global route with no overflow, detailed route to 22,044
   violations after two repair rounds. Sign-off on run 64's final database
   passes the function, equivalence, RTL, gate simulation, power, IR
-  (0.99% at most against 1.5%), macros and corners checks, and stays open
-  on slack (setup -458.9 ps in `func_aged` at SS, hold -132.5 ps at FF),
-  clocks, electrical (11,227 pins over 80 ps at SS), routing, drc, LVS
+  (0.99% at most against 1.5%), parasitics, macros and corners checks, and
+  stays open on slack (setup -458.9 ps in `func_aged` at SS, hold
+  -132.5 ps at FF), clocks, electrical (11,237 pins over 80 ps at SS),
+  routing, drc, LVS
   (1,943 shorts from the router's violations) and levels. Flat timing of
   both levels' final databases gives the same worst setup and hold. The
   `scan_out` nets still get no buffering at placement.
