@@ -436,7 +436,11 @@ The notes below apply to the views:
   check derate of its own. Each latency carries a guard of 1 ps. Through a
   view, no input reads more slack than flat timing of the same level in
   either mode at SS or FF, and in ``func`` the views read up to about
-  0.04 of the insertion less, since their check arcs are aged;
+  0.04 of the insertion less, since their check arcs are aged. That holds
+  for the project's case of a block with a clock tree inside it; on run
+  64's top, the bank's fast view read more hold slack than flat timing at
+  316 of 2,836 bank inputs in ``func_aged``, by up to 12.8 ps at
+  ``u_bank1/scan_in[7]``, with every input meeting hold either way;
 - the top's views contain the bank's own views of the same corner;
 - the SDC files fix the port budgets on the mean arrival of the built tree,
   so they belong to that database alone;
@@ -462,7 +466,7 @@ unless a corner is named.
 =================================== =========================== ============================= =======
 Figure                              Bank (run 63)               Top (run 64)                  Limit
 =================================== =========================== ============================= =======
-verdict                             PASS                        OPEN                          PASS
+verdict                             PASS                        none (run stopped)            PASS
 worst setup slack                   +14.0 ps                    -458.9 ps, 5,264 endpoints    0 ps
 worst hold slack                    +5.5 ps at FF               -132.5 ps at FF               0 ps
 flat timing across both levels      \-                          setup -458.9 ps, hold         0 ps
@@ -490,8 +494,9 @@ No. Item                                                     State
 1   bank sign-off                                            signed off on the final database (run 63); its
                                                              clock-layer count is 7, against 0
 2   bank built from the current RTL                          final database and views (run 63)
-3   top sign-off                                             open on routing, DRC, LVS, slack, clocks,
-                                                             electrical and levels (run 64)
+3   top sign-off                                             open on DRC, LVS, slack and electrical; routing,
+                                                             clocks, levels and the constraint checks not
+                                                             reported before the run was stopped (run 64)
 4   top on the current outline                               routed on run 62's tree with no repair after it:
                                                              22,044 router violations, setup -458.9 ps and hold
                                                              -132.5 ps (run 64)

@@ -103,8 +103,12 @@ removed:
            fail pending/*: nothing fails under the pending row iwt_top:ir: remove the row
 
 The whole run was then made again on the renamed database
-(``signoff run signoff/iwt_top.toml -j 12 --record``). Its figures are
-listed below. The trunk nets now carry their parasitics, so setup and
+(``signoff run signoff/iwt_top.toml -j 12 --record``). It was stopped
+after 1 h 57 min, before its ir, routing, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record checks had reported, so it
+gave no verdict and recorded no figure; its routing check had run one of
+its tiles (244 markers) and had not started the next in 92 minutes. Its figures
+and those of the checks run alone are listed below. The trunk nets now carry their parasitics, so setup and
 slew read worse than in the first run, whose timer took those twelve nets
 as ideal wires: 5,264 failing setup endpoints at SS in ``func_aged`` in
 place of 2,946, at the same worst slack.
@@ -118,9 +122,10 @@ gatesim      pass     24 of 24 items
 power        pass     254.4 mW at the workload, each bank at the 44.57 mW of
                       its own run (run 63)
 ir           pass     0.86% on ``VDD`` and 0.99% on ``VSS`` against 1.5%, both
-                      at ``u_order/u_links_next``
+                      at ``u_order/u_links_next`` (``--only`` run)
 parasitics   pass     every net annotated (the first database had failed on
                       the twelve trunk nets that bore an instance's name)
+corners      pass     17 of 17 items
 macros       pass     11 of 11 items
 slack        open     setup -458.9 ps in ``func_aged`` at SS (5,264 of 33,462
                       endpoints, 662.7 ns in all), from
@@ -141,6 +146,9 @@ lvs          open     1,943 shorts, ``VDD`` to ``VSS`` among them, from the
 drc          open     16 of 19 rule items fail in the 387 windows that the
                       deck ran on, most of them M4 spacing, bend and width
                       markers over the order unit
+routing,     not      not reported before the run was stopped
+clocks,      reported
+levels
 ============ ======== ==========================================================
 
 Own checks
@@ -177,6 +185,17 @@ against -643.4 ns at SS). At FF the worst setup differs: the top through
 the views reads 105.8 ps at ``u_clock_divider.phase`` from ``cfg_phase``,
 where flat timing reads 85.9 ps on the same path. That path touches no
 bank, and the cause of the 19.9 ps was not traced.
+
+A probe outside the project's checks timed each of the 2,836 bank input
+pins (all but ``clk``) once through the bank's views, as the worst path to
+the pin, and once flat, as the worst path through it, in ``func_aged`` at
+FF for hold. Through the views the top reads more hold slack than flat at
+316 pins, by up to 12.8 ps at ``u_bank1/scan_in[7]`` and up to 2.6 ps at
+data pins (``u_bank1/ing_data[271]``), most of them on ``u_bank1``. Every
+bank input meets hold either way. The views' check arcs therefore do not
+yet keep the top at or below flat timing at every bank input, which is
+listed in ``signoff/pending``; the cause was not traced. The same probe
+for setup at SS was stopped before it ended.
 
 Hand-off views
 --------------

@@ -24,8 +24,11 @@ that the detailed router left, most of them over the order unit.
 The bank `iwt_bank` is **signed off**: the sign-off command gives SIGNOFF
 PASS on its final database (run 63). The top `iwt_top` is **not signed
 off**: it is routed on the current RTL and the bank's final database (run
-64), and the sign-off command leaves it open. Each open item is listed
-with its figure and run in `signoff/pending`.
+64), and the sign-off command's checks leave it open on slack,
+electrical, LVS and drc. The whole sign-off run on the final database was
+stopped before its routing, clocks, levels, constraint and record checks
+reported, so it gave no verdict. Each open item is listed with its figure
+and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
   branch coverage is 100% at both levels (top 1,409 lines and 493
@@ -70,7 +73,11 @@ with its figure and run in `signoff/pending`.
   through its view and flat, and no input reads more slack through the
   view in `func` or `func_aged` at SS or FF. A view written by
   `write_timing_model` alone read 36.7 ps more setup slack than flat
-  timing there, and the test catches it.
+  timing there, and the test catches it. On the routed top (run 64) a probe outside
+  the project's checks found the bank's fast view reading more hold
+  slack than flat timing at 316 of 2,836 bank input pins in `func_aged`,
+  by up to 12.8 ps (`u_bank1/scan_in[7]`), though every input meets hold
+  either way (`signoff/pending`).
 - Clock slew: the bank's ECO stage repairs every clock net to the 50 ps
   clock transition less its 10% margin, and the tree report counts every
   tree pin against 50 ps.
@@ -113,9 +120,10 @@ with its figure and run in `signoff/pending`.
   passes the function, equivalence, RTL, gate simulation, power, IR
   (0.99% at most against 1.5%), parasitics, macros and corners checks, and
   stays open on slack (setup -458.9 ps in `func_aged` at SS, hold
-  -132.5 ps at FF), clocks, electrical (11,237 pins over 80 ps at SS),
-  routing, drc, LVS
-  (1,943 shorts from the router's violations) and levels. Flat timing of
+  -132.5 ps at FF), electrical (11,237 pins over 80 ps at SS), drc and
+  LVS (1,943 shorts from the router's violations). Its routing, clocks,
+  levels, sdc, constrained, exceptions, goals, faults and record checks
+  did not report before the run was stopped. Flat timing of
   both levels' final databases gives the same worst setup and hold. The
   `scan_out` nets still get no buffering at placement.
 - Acceptance (Statement of Work: Kunzite-IWT Long-Life Closure, section
