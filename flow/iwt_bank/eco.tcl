@@ -84,7 +84,14 @@ foreach net [$block getNets] {
 # Repair
 # ---------------------------------------------------------------------------
 
-global_route -start_incremental
+# The incremental route keeps the stage's allowance for congestion
+# (ECO_GLOBAL_ROUTE) from its start, since global_route takes that flag anew
+# at each call. Without it, each update of the repaired nets' routes that
+# finds overflow rips up every net across an overflowed cell, then
+# legalises the whole block, and stops the stage with GRT-0232 where
+# overflow remains, on guides whose detailed route had no violation. The
+# stage's detailed route judges the result.
+global_route -start_incremental {*}[lsearch -all -inline -exact $::env(ECO_GLOBAL_ROUTE) -allow_congestion]
 
 # The check also loads the database's guides as global routes, which the
 # estimates of changed nets are built on
