@@ -39,7 +39,7 @@ the cross. The outlines that matter to integration are listed below.
 ======================== ================ ================ ====== ===========================================
 Outline                  Bank die (um)    Top die (um)     Aspect Source
 ======================== ================ ================ ====== ===========================================
-current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank final in run 63, top routed in run 64
+current flow settings    131.004 x 128.25 424.17 x 448.74  1.06   bank final in run 65, top routed in run 64
 ======================== ================ ================ ====== ===========================================
 
 On the current settings the spine runs from y = 129.33 to 319.41 um and the
@@ -330,9 +330,9 @@ share inside a bank               0.5%               limit
 share at the top                  1.5%               limit
 power of each 64x256 line SRAM    6 mW               limit, 8 in the slice
 power of each other macro         3 mW               limit, 14 in the slice
-bank power at the workload        44.57 mW est.      run 63, sign-off power check
+bank power at the workload        44.57 mW est.      run 65, sign-off power check
 top power at the workload         254.4 mW est.      run 64, with each bank at its own run's power
-bank drop                         0.454% est.        run 63, on ``VDD`` and ``VSS``
+bank drop                         0.454% est.        run 65, on ``VDD`` and ``VSS``
 top drop                          0.86% on ``VDD``   run 64, at ``u_order/u_links_next``
                                   and 0.99% on
                                   ``VSS`` est.
@@ -446,13 +446,14 @@ The notes below apply to the views:
   so they belong to that database alone;
 - the chain description of section 5 is not among the views.
 
-The bank's final database is the second pass of its ECO stage (run 63),
-and its views of all three corners were written from it by the current
-scripts.
-The top's final database is run 64's. ``make view-files`` wrote the 40
-views of both levels from run 63's and run 64's final databases, and
-``scripts/manifest.py`` listed them; the ``views`` target itself, which
-builds both levels first, was not run.
+The bank's final database is the second pass of its ECO stage as
+``make bank-eco`` builds it from a clean checkout (run 65), and
+``make bank-abstract`` wrote its LEF and its views of all three corners
+from it. The top's final database is run 64's, routed on run 63's bank.
+``make view-files`` last wrote the 40 views of both levels from run 63's
+and run 64's final databases, and ``scripts/manifest.py`` listed them;
+it has not been run on run 65's bank, and the ``views`` target itself,
+which builds both levels first, was not run.
 
 9. Sign-off Status and Reported Figures
 =======================================
@@ -464,14 +465,14 @@ must be zero. The latest figures are listed below, at SS in ``func_aged``
 unless a corner is named.
 
 =================================== =========================== ============================= =======
-Figure                              Bank (run 63)               Top (run 64)                  Limit
+Figure                              Bank (run 65)               Top (run 64)                  Limit
 =================================== =========================== ============================= =======
 verdict                             PASS                        none (run stopped)            PASS
-worst setup slack                   +14.0 ps                    -458.9 ps, 5,264 endpoints    0 ps
-worst hold slack                    +5.5 ps at FF               -132.5 ps at FF               0 ps
+worst setup slack                   +24.3 ps                    -458.9 ps, 5,264 endpoints    0 ps
+worst hold slack                    +6.6 ps at FF               -132.5 ps at FF               0 ps
 flat timing across both levels      \-                          setup -458.9 ps, hold         0 ps
                                                                 -132.5 ps est.
-clock nets above the leaf level     7 of 255                    53 of 125                     0
+clock nets above the leaf level     6 of 255                    53 of 125                     0
 below their layers
 slew over 80 ps at SS               0 pins                      11,237 pins                   0
 SLVT share of cells                 8.0%                        16.6%                         35%
@@ -491,18 +492,20 @@ sign-off check stands in ``signoff/pending`` with its figure.
 === ======================================================== ====================================================
 No. Item                                                     State
 === ======================================================== ====================================================
-1   bank sign-off                                            signed off on the final database (run 63); its
-                                                             clock-layer count is 7, against 0
-2   bank built from the current RTL                          final database and views (run 63)
+1   bank sign-off                                            signed off on the final database (run 65); its
+                                                             clock-layer count is 6, against 0
+2   bank built from the current RTL                          final database and views from a clean checkout
+                                                             (run 65)
 3   top sign-off                                             open on DRC, LVS, slack and electrical; routing,
                                                              clocks, levels and the constraint checks not
-                                                             reported before the run was stopped (run 64)
+                                                             reported before the run was stopped (run 64);
+                                                             the top's recorded figures are run 44's
 4   top on the current outline                               routed on run 62's tree with no repair after it:
                                                              22,044 router violations, setup -458.9 ps and hold
                                                              -132.5 ps (run 64)
 5   clock insertion and skew                                 above 595 ps, 710 ps and 100 ps at both clocks
                                                              (section 3)
-6   clock nets below their layers                            7 of 255 at the bank (run 63) and 53 of 125 at
+6   clock nets below their layers                            6 of 255 at the bank (run 65) and 53 of 125 at
                                                              the top (run 64), against 0
 7   setup at FF through the views                            105.8 ps at ``u_clock_divider.phase`` from
                                                              ``cfg_phase``, where flat timing reads 85.9 ps on
@@ -527,4 +530,7 @@ No. Item                                                     State
 14  scan chain description                                   written beside the built database, not among the
                                                              views (section 5)
 15  ``make views`` from a clean checkout                     needs ``make bank-abstract`` first (section 8)
+16  top on the bank from a clean checkout                    not built: the top of run 64 stands on run 63's
+                                                             bank, and no run has taken the top from a clean
+                                                             checkout to its final database
 === ======================================================== ====================================================

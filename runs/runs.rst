@@ -122,4 +122,8 @@ Run Level    Entries Stage     WNS     TNS        Hold   Overflow DRC    Area   
 64  iwt_top  64      grt       -423.0  -529,108   -206.8 0        \-     19,925       ``64-top-routed-current-rtl.rst``
 64  iwt_top  64      route     \-      \-         \-     \-       22,044 19,925       ``64-top-routed-current-rtl.rst``
 64  iwt_top  64      final     -458.9  -470,470   -204.8 \-       22,044 19,925       ``64-top-routed-current-rtl.rst``
+65  iwt_bank 64      grt       \-      \-         \-     0        \-     \-           ``65-bank-clean-build.rst``
+65  iwt_bank 64      route     -3.9    -25.4      +0.7   \-       4      6,550        ``65-bank-clean-build.rst``
+65  iwt_bank 64      eco       +20.1   0          +6.0   \-       0      \-           ``65-bank-clean-build.rst``
+65  iwt_bank 64      eco       +24.7   0          +5.2   \-       0      6,513        ``65-bank-clean-build.rst``
 === ======== ======= ========= ======= ========== ====== ======== ====== ============ ==============================

@@ -30,18 +30,18 @@ iwt_bank,bench_two_queue_window_cycles,10000
 iwt_bank,bench_two_queue_writes_per_kcycle,1000
 iwt_bank,bench_window_end_ns,13190.9
 iwt_bank,bench_window_start_ns,2080.9
-iwt_bank,cell_area_um2,6512.64
+iwt_bank,cell_area_um2,6512.86
 iwt_bank,core_area_um2,16245.9
 iwt_bank,die_area_um2,16801.3
 iwt_bank,excepted_endpoints,0
 iwt_bank,exceptions,1
-iwt_bank,hold_slack_ns,0.005513
+iwt_bank,hold_slack_ns,0.006568
 iwt_bank,period_ns,1.111
-iwt_bank,power_mw,44.5692
-iwt_bank,setup_slack_ns,0.01396
+iwt_bank,power_mw,44.5688
+iwt_bank,setup_slack_ns,0.024275
 iwt_bank,synth_cells,30030
 iwt_bank,timed_endpoints,62204
-iwt_bank,wire_length_um,468947
+iwt_bank,wire_length_um,468993
 iwt_top,bench_cycles,14747
 iwt_top,bench_device_latency_cycles,13
 iwt_top,bench_device_writes_per_kcycle,1000

@@ -16,16 +16,17 @@ the middle with the ingress unit at its west end and the commit unit at its
 east end, and the order unit's fence in the channel at the centre, between
 its two link register files. The white crosses are the 22,044 violations
 that the detailed router left, most of them over the order unit.
-`runs/pictures/bank_run63.png` shows the bank's final database, drawn by
-`flow/iwt_top/image.py` from its DEF (run 63).
+`runs/pictures/bank_run65.png` shows the bank's final database, drawn by
+`flow/iwt_top/image.py` from its DEF (run 65).
 
 ## Status
 
 The bank `iwt_bank` is **signed off**: the sign-off command gives SIGNOFF
-PASS on its final database (run 63). The top `iwt_top` is **not signed
-off**: it is routed on the current RTL and the bank's final database (run
-64), and the sign-off command's checks leave it open on slack,
-electrical, LVS and drc. The whole sign-off run on the final database was
+PASS on its final database as `make bank-eco` builds it from a clean
+checkout (run 65). The top `iwt_top` is **not signed off**: it is routed on
+the current RTL and on run 63's bank (run 64), and the sign-off command's
+checks leave it open on slack, electrical, LVS and drc. The top has not
+been routed on run 65's bank. The whole sign-off run on the final database was
 stopped before its routing, clocks, levels, constraint and record checks
 reported, so it gave no verdict. Each open item is listed with its figure
 and run in `signoff/pending`.
@@ -81,7 +82,7 @@ and run in `signoff/pending`.
 - Clock slew: the bank's ECO stage repairs every clock net to the 50 ps
   clock transition less its 10% margin, and the tree report counts every
   tree pin against 50 ps.
-- Bank (runs 61 and 63): the ECO stage runs in two passes on the routed
+- Bank (runs 61, 63 and 65): the ECO stage runs in two passes on the routed
   bank. The first pass, from the route stage's database, puts a root
   buffer ahead of the clock port's buffer copies, moves a clock buffer
   with one distant sink halfway to it, buffers output ports far from
@@ -90,14 +91,17 @@ and run in `signoff/pending`.
   place, which cleared the M2 end-of-line pair that rerouting had kept
   (run 61). The second pass repairs on the first pass's extraction,
   because the router had taken new nets far from their global routes
-  (8 pins over 80 ps in run 61). The sign-off command on the second
-  pass's database gives SIGNOFF PASS with 27 checks (run 63): setup
-  +14.0 ps at SS in `func_aged`, hold +5.5 ps at FF, clock slew at most
-  33.9 ps, no pin over 80 ps, static drop 0.454%, and routing, drc and
-  LVS clean. The scan chains shift clean in simulation of the final
-  netlist, and the views of all three corners were written from it. The
-  own clock-layer check still finds 7 of 255 clock nets above the leaf
-  with more wire under M5 than their pins allow (`signoff/pending`).
+  (8 pins over 80 ps in run 61). The incremental global route of each
+  pass allows congestion from its start, as its closing route does. Run
+  65 builds the bank from a clean checkout with `make bank-eco` (eight
+  threads), and the sign-off command on the second pass's database gives
+  SIGNOFF PASS with 27 checks: setup +24.3 ps at SS in `func_aged`, hold
+  +6.6 ps at FF, clock slew at most 33.9 ps, no pin over 80 ps, static
+  drop 0.454%, and routing, drc and LVS clean. The scan chains shift
+  clean in simulation of the final netlist, and the views of all three
+  corners were written from it. The own clock-layer check still finds 6
+  of 255 clock nets above the leaf with more wire under M5 than their
+  pins allow (`signoff/pending`).
 - Core reset: the top's core reset is nine registers on one stage, one
   for each group of registers (three in the order unit), in place of one
   register that drove about 15,000 synchronous resets across the die. The
@@ -128,8 +132,8 @@ and run in `signoff/pending`.
   `scan_out` nets still get no buffering at placement.
 - Acceptance (Statement of Work: Kunzite-IWT Long-Life Closure, section
   Hand-over and acceptance): not met. The bank signs off under the aged
-  set-up and the top does not, and the clock-layer count is 7 at the bank
-  (run 63) and 53 at the top (run 64), against 0.
+  set-up and the top does not, and the clock-layer count is 6 at the bank
+  (run 65) and 53 at the top (run 64), against 0.
 
 ## Targets and results
 
@@ -148,13 +152,13 @@ section Targets, and the figures from the runs named in the last column
 | Top cells at synthesis | 104,000 in the locked limits | 74,680 (order unit 48,733) | top synthesis of run 60, current RTL |
 | Top placed setup slack, SS `func_aged` | -55 ps or better | -156.6 ps (missed) | run 60, ideal clocks |
 | Top global-route overflow | 0 | 0 on the current outline | run 64, after the tree (13 on the placement only, run 60) |
-| Bank routed setup and hold, all modes | 0 ps | setup +14.0 ps at SS in `func_aged`, hold +5.5 ps at FF | sign-off slack on run 63's database |
-| Bank clock slew | 50 ps | 33.9 ps at TT | sign-off clocks on run 63's database |
+| Bank routed setup and hold, all modes | 0 ps | setup +24.3 ps at SS in `func_aged`, hold +6.6 ps at FF | sign-off slack on run 65's database |
+| Bank clock slew | 50 ps | 33.9 ps at TT | sign-off clocks on run 65's database |
 | Top routed setup and hold, all modes | 0 ps | setup -458.9 ps at SS in `func_aged`, hold -132.5 ps at FF in `func_aged` (missed) | sign-off slack and flat timing on run 64's database |
-| Clock nets above the leaf below their layers | 0 | bank 7 of 255 (missed, run 63); top 53 of 125 (missed, run 64) | `scripts/check_clocks.py layers` |
-| Static IR drop | 0.5% bank, 1.5% top | bank 0.454% on VDD and VSS (run 63); top 0.86% on VDD and 0.99% on VSS (run 64) | sign-off ir |
-| SLVT share of cells | at most 35% | top 16.6% (run 64); bank 8.0% (run 63) | `scripts/check_cells.py` |
-| Hold-buffer area | at most 10% | bank 2.8% (1,858 buffers, run 63); top 2.9% (7,696 buffers, run 64) | `scripts/check_cells.py` |
+| Clock nets above the leaf below their layers | 0 | bank 6 of 255 (missed, run 65); top 53 of 125 (missed, run 64) | `scripts/check_clocks.py layers` |
+| Static IR drop | 0.5% bank, 1.5% top | bank 0.454% on VDD and VSS (run 65); top 0.86% on VDD and 0.99% on VSS (run 64) | sign-off ir |
+| SLVT share of cells | at most 35% | top 16.6% (run 64); bank 8.0% (run 65) | `scripts/check_cells.py` |
+| Hold-buffer area | at most 10% | bank 2.8% (1,860 buffers, run 65); top 2.9% (7,696 buffers, run 64) | `scripts/check_cells.py` |
 | Top starting utilization | 10.0% (datasheet 10.2) | 10.1% (11,939 um2 over 118,129 um2 of rows) | `scripts/check_cells.py`, floorplan of run 64 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff mutants at the top, current RTL |
 | Mutants caught, bank | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants at the bank, current RTL |
@@ -173,6 +177,13 @@ synthesizes the top for its early sign-off, floorplans the top for its
 floorplan check, and runs the project's own tests.
 `make signoff` takes both levels to GDS and runs the sign-off command and the
 own checks at both levels, and `make views` collects the hand-off views.
+`make signoff` exits non-zero and names the failed steps while a sign-off
+run ends in FAIL or an own check misses; the own checks' misses stand in
+`signoff/pending` too. From a clean checkout the bank reached its final
+database in about four hours at eight threads (run 65). The top has not
+been built in one run from a clean checkout: its route of run 64 started
+from earlier runs' databases (runs 60 and 62). Its detailed route took
+94 minutes on ten threads and 48.9 GB of memory (run 64).
 Other targets are listed by `make help`. `make model` runs the Murphi
 models and `make model-tests` their rule-removal tests (both outside CI).
 
