@@ -45,11 +45,12 @@ ci-function:
 
 # Bank through placement with its scan chains, its early sign-off and
 # floorplan check, then the top's synthesized netlist and its early sign-off
-# against the placed bank's views, and the top's floorplan and its check
+# against the placed bank's views (its LEF and three corners side by side),
+# and the top's floorplan and its check
 ci-flow: bank-place bank-check
 	signoff run signoff/iwt_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(THREADS) --out $(CI_OUT)/iwt_bank.early
 	signoff run signoff/iwt_bank.toml --only size -j $(THREADS) --out $(CI_OUT)/iwt_bank.size
-	$(MAKE) --no-print-directory bank-abstract BANK_ABSTRACT_STAGE=place
+	$(MAKE) --no-print-directory -j 4 bank-abstract BANK_ABSTRACT_STAGE=place
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/iwt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(THREADS) --out $(CI_OUT)/iwt_top.early
 	signoff run signoff/iwt_top.toml --only size -j $(THREADS) --out $(CI_OUT)/iwt_top.size
@@ -92,6 +93,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory check-clock-layers LEVEL=top
 	$(MAKE) --no-print-directory check-clock-insertion
 	$(MAKE) --no-print-directory check-flat-timing
+	$(MAKE) --no-print-directory check-bank-views
 	$(MAKE) --no-print-directory aged-report
 	$(MAKE) --no-print-directory scan-shift
 

@@ -248,7 +248,7 @@ bank-abstract: bank-lef $(foreach corner,slow fast typical,$(BANK_ABSTRACT)/iwt_
 
 bank-lef: $(BANK_ABSTRACT)/iwt_bank.lef
 
-$(eval $(call content_stamp,bank-abstract,flow/iwt_bank/abstract.tcl flow/common/view_checks.tcl flow/common/view_checks.py flow/common/early_sdf.py $(BANK_SDC)))
+$(eval $(call content_stamp,bank-abstract,flow/iwt_bank/abstract.tcl flow/common/view_checks.tcl flow/common/view_checks.py flow/common/view_grid.py flow/common/early_sdf.py $(BANK_SDC)))
 $(BANK_ABSTRACT)/iwt_bank.lef: $(BANK_ABSTRACT_SOURCE) $(STAMPS)/bank-abstract.sha
 	ABSTRACT_ODB=$(BANK_ABSTRACT_SOURCE) ABSTRACT_CORNER=lef ABSTRACT_DIR=$(BANK_ABSTRACT) \
 	openroad -no_init -exit -threads $(THREADS) flow/iwt_bank/abstract.tcl > $(BANK_ABSTRACT).lef.log 2>&1

@@ -21,7 +21,7 @@ CHECK_START_RESULTS = $(if $(filter bank-eco,$(LEVEL)),$(BANK_RESULTS),$(CHECK_R
 FLAT_DESIGN = --top $(TOP_RESULTS)/$(CHECK_STAGE).v $(TOP_RESULTS)/$(CHECK_STAGE).spef \
               --bank $(BANK_FINAL)/$(CHECK_STAGE).v $(BANK_FINAL)/$(CHECK_STAGE).spef
 
-.PHONY: check-flat-timing check-clocks check-clock-insertion check-clock-layers check-cells aged-report
+.PHONY: check-flat-timing check-bank-views check-clocks check-clock-insertion check-clock-layers check-cells aged-report
 
 # ---------------------------------------------------------------------------
 # Flat timing
@@ -30,6 +30,13 @@ FLAT_DESIGN = --top $(TOP_RESULTS)/$(CHECK_STAGE).v $(TOP_RESULTS)/$(CHECK_STAGE
 # Every mode at both corners, one OpenSTA session each
 check-flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_DESIGN) --jobs $(CHECK_JOBS) --out $(CHECKS_OUT)/flat_timing
+
+# The bank's slow and fast views against its flat timing, pin by pin, at
+# pairs of transitions on its data pins and clk up to the grade's limits
+check-bank-views:
+	python3 scripts/view_probe.py --netlist $(BANK_FINAL)/$(CHECK_STAGE).v --spef $(BANK_FINAL)/$(CHECK_STAGE).spef \
+	    --view-slow $(BANK_ABSTRACT)/iwt_bank_slow.lib --view-fast $(BANK_ABSTRACT)/iwt_bank_fast.lib \
+	    --jobs $(CHECK_JOBS) --out $(CHECKS_OUT)/bank_views
 
 # ---------------------------------------------------------------------------
 # Clock trees

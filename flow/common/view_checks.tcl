@@ -24,6 +24,16 @@ namespace eval view_checks {
     variable guard 1.0
 }
 
+# Every arc is written at each pair of a transition at the clock pins and one
+# at the other inputs, in ps, and the view's arcs are indexed by them: check
+# arcs by both, delay arcs by the transition at their own input. The grade
+# allows 50 ps on clock nets and 80 ps on data nets; the last points reach
+# past them, so that a reader beyond the limits interpolates.
+namespace eval view_checks {
+    variable clock_slews {0 10 20 40 50 80}
+    variable data_slews {0 10 20 40 80 160}
+}
+
 # Largest setup constraint of each named cell in the Liberty files, in ps
 proc view_checks::cell_setups {files cells} {
     set found [dict create]
@@ -171,20 +181,103 @@ proc view_checks::write {sinks sdf read_late cell_late macro_late libs name path
 }
 
 # Delay arcs as write_timing_model gives them, check arcs from the proc
-# above, merged into path. age, if given, is a command that takes the
-# session's SDF, reads an aged copy back and returns that copy's path.
-proc view_checks::write_view {name path work read_late cell_late macro_late libs {age {}}} {
-    file mkdir $work
-    set_clock_latency -source 0 [all_clocks]
-    set sinks [view_checks::clock_sinks]
+# above, merged into path, at one clock-pin and one data-pin transition.
+# sinks are clock_sinks at this clock-pin transition. delays_lib, if given,
+# is a view whose delay arcs this point takes in place of its own. age, if
+# given, is a command that takes the session's SDF, reads an aged copy back
+# and returns that copy's path. A view whose delays are early takes its
+# delay arcs from the early delays alone: it serves the reading of hold at
+# an output, where flat timing takes each cell's early delay at its
+# smaller input capacitance.
+proc view_checks::write_point {name path work read_late cell_late macro_late libs age delays sinks {delays_lib {}}} {
     set sdf $work/$name.sdf
     write_sdf -digits 6 -no_timestamp $sdf
     if {$age ne ""} {
         set sdf [{*}$age $sdf]
     }
-    write_timing_model -library_name $name $work/${name}_delays.lib
+    if {$delays_lib eq ""} {
+        if {$delays eq "early"} {
+            set early [file rootname $sdf]_min.sdf
+            puts [exec python3 flow/common/early_sdf.py $sdf $early --min-as-max]
+            read_sdf $early
+        }
+        set delays_lib $work/${name}_delays.lib
+        write_timing_model -library_name $name $delays_lib
+    }
     view_checks::write $sinks $sdf $read_late $cell_late $macro_late $libs $name $work/${name}_checks.lib
-    puts [exec python3 flow/common/view_checks.py $work/${name}_delays.lib $work/${name}_checks.lib $path]
+    puts [exec python3 flow/common/view_checks.py $delays_lib $work/${name}_checks.lib $path]
+    foreach sink $sinks {
+        unset_clock_latency [lindex $sink 0]
+    }
+}
+
+# The view at every pair of transitions, merged into path. delays is late
+# or early, as write_point takes it.
+proc view_checks::write_view {name path work read_late cell_late macro_late libs {age {}} {delays late}} {
+    variable clock_slews
+    variable data_slews
+    file mkdir $work
+    set_clock_latency -source 0 [all_clocks]
+    set propagated [get_property [lindex [all_clocks] 0] is_propagated]
+    # Clock pins are the input ports that a clock is defined on
+    set clock_names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_names [get_full_name $source]
+        }
+    }
+    set clock_ports {}
+    set data_ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $clock_names} {
+            lappend clock_ports $port
+        } else {
+            lappend data_ports $port
+        }
+    }
+    if {![llength $clock_ports]} {
+        error "view checks: no clock is defined on an input of [get_name [current_design]]"
+    }
+    set points {}
+    foreach clock_slew $clock_slews {
+        foreach data_slew $data_slews {
+            # Each point starts from the SDC as read: no annotated delay or
+            # slew, no sink latency, the clock as it was
+            sta::remove_delay_slew_annotations
+            # An ideal clock reaches its sinks with the clock pin's transition
+            if {$propagated} {
+                set_propagated_clock [all_clocks]
+            } else {
+                set_clock_transition $clock_slew [all_clocks]
+            }
+            set_input_transition $clock_slew $clock_ports
+            if {[llength $data_ports]} {
+                set_input_transition $data_slew $data_ports
+            }
+            # The clock's sinks follow the clock pin alone, and a delay arc
+            # the transition at its own input: each is written on the first
+            # data-pin transition or the first clock-pin transition, and
+            # the points between take the delay arcs of their clock pin's
+            set first [lindex $data_slews 0]
+            if {$data_slew == $first} {
+                set sinks [view_checks::clock_sinks]
+            }
+            set delays_lib {}
+            if {$clock_slew != [lindex $clock_slews 0] && $data_slew != $first} {
+                set delays_lib $work/c${clock_slew}_d${first}/${name}_delays.lib
+            }
+            set point $work/c${clock_slew}_d${data_slew}
+            file mkdir $point
+            view_checks::write_point $name $point/$name.lib $point $read_late $cell_late $macro_late $libs $age \
+                $delays $sinks $delays_lib
+            lappend points $clock_slew $data_slew $point/$name.lib
+        }
+    }
+    # Between its points a delay arc interpolates, and the insertion of a
+    # tree is not linear in the clock pin's transition: late delays carry
+    # the guard above, early ones less it
+    set guard [expr {$delays eq "early" ? -$view_checks::guard : $view_checks::guard}]
+    puts [exec python3 flow/common/view_grid.py --delay-guard $guard $path {*}$points]
 }
 
 # Reader's late check derates at a corner in func_aged: the kit's cells,
@@ -194,4 +287,10 @@ proc view_checks::derates {role aged_view} {
     set macro_late [expr {$role eq "fast" ? $::grade::typical_view_late : $::grade::typical_view_aged_late}]
     set read_late [expr {$aged_view ? $::grade::ocv_late : $cell_late}]
     return [list $read_late $cell_late $macro_late]
+}
+
+# Delays of a view at a corner: early at the fast corner, where hold is read
+# at the block's outputs, late at the others, where setup is
+proc view_checks::delay_side {role} {
+    return [expr {$role eq "fast" ? "early" : "late"}]
 }

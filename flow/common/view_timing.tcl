@@ -82,4 +82,4 @@ if {$::env(VIEW_AGED)} {
     append name _aged
 }
 view_checks::write_view $name $::env(VIEW_DIR)/$name.lib $::env(VIEW_WORK)/$name \
-    {*}[view_checks::derates $corner $::env(VIEW_AGED)] $::env(VIEW_LIBS) $age
+    {*}[view_checks::derates $corner $::env(VIEW_AGED)] $::env(VIEW_LIBS) $age [view_checks::delay_side $corner]

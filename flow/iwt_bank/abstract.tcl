@@ -28,6 +28,10 @@ set ::env(SIGNOFF_MODE) view
 set ::env(SIGNOFF_ROLE) $corner
 read_sdc constraints/iwt_bank.sdc
 
+# write_timing_model adds the SDC's output load to every load of its
+# clock-to-output tables when the SDC is read ahead of the parasitics, so
+# the load is cleared first, as the hand-off views' writer does
+set_load 0 [all_outputs]
 if {$routed} {
     read_spef $::env(ABSTRACT_SPEF)
 } else {
@@ -38,4 +42,4 @@ if {$routed} {
 # The check arcs carry the grade's derates of the top's func_aged reading
 source flow/common/view_checks.tcl
 view_checks::write_view iwt_bank_$corner $out_dir/iwt_bank_$corner.lib $out_dir/work_$corner \
-    {*}[view_checks::derates $corner 0] $::env(ABSTRACT_LIBS)
+    {*}[view_checks::derates $corner 0] $::env(ABSTRACT_LIBS) {} [view_checks::delay_side $corner]

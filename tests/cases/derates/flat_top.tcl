@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flat_top.tcl : input slack of a block, flat or through its view
+# flat_top.tcl : slack at a block's input and output, flat or through its view
 # ---------------------------------------------------------------------------
 
 set corner $::env(VIEW_CORNER)
@@ -19,8 +19,18 @@ source constraints/modes.sdc
 create_clock -name clk -period $clk_period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_input_delay 444 -clock clk [get_ports d]
+set_output_delay 444 -clock clk [get_ports q]
+
+# Transitions at the block's data pin and clock pin, in ps
+foreach {variable port} {VIEW_DATA_SLEW d VIEW_CLOCK_SLEW clk} {
+    if {[info exists ::env($variable)]} {
+        set_input_transition $::env($variable) [get_ports $port]
+    }
+}
 
 foreach {check delay} {setup max hold min} {
     set path [lindex [find_timing_paths -from [get_ports d] -path_delay $delay] 0]
-    puts [format "slack %s %.2f" $check [get_property $path slack]]
+    puts [format "slack %s d %.2f" $check [get_property $path slack]]
+    set path [lindex [find_timing_paths -to [get_ports q] -path_delay $delay] 0]
+    puts [format "slack %s q %.2f" $check [get_property $path slack]]
 }
