@@ -198,33 +198,61 @@ proc build_trunk {} {
 # Balance after the tree
 # ---------------------------------------------------------------------------
 
-# Insertion delay of the bank from its clock pin to its registers, the mean
-# of the slow view's shortest and longest clock tree paths
-proc bank_latency {} {
+# Insertion delay of the bank from its clock pin to its registers at a
+# transition at that pin, the mean of the slow view's shortest and longest
+# clock tree paths. The view indexes each by the clock pin's transition
+# (a scalar is taken as it stands), and a transition between its points
+# or past them is interpolated or extrapolated as a timer reads it.
+proc bank_latency {slew} {
     set file [open $::env(BANK_LIB_SLOW)]
     set lines [split [read $file] "\n"]
     close $file
     set values {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
         set start [lsearch -regexp $lines "timing_type\\s*:\\s*$type"]
-        set found [expr {$start < 0 ? -1 : [lsearch -regexp -start $start $lines {values\("[0-9.]+"\)}]}]
-        if {$found < 0 || ![regexp {values\("([0-9.]+)"\)} [lindex $lines $found] -> value]} {
+        set found [expr {$start < 0 ? -1 : [lsearch -regexp -start $start $lines {values\("[-0-9., ]+"\)}]}]
+        if {$found < 0 || ![regexp {values\("([-0-9., ]+)"\)} [lindex $lines $found] -> row]} {
             utl::error FLW 945 "no $type in $::env(BANK_LIB_SLOW)"
         }
-        lappend values $value
+        set row [regexp -all -inline {[-0-9.]+} $row]
+        set index [lsearch -regexp -start $start $lines {index_1\(}]
+        if {[llength $row] == 1} {
+            lappend values [lindex $row 0]
+            continue
+        }
+        if {$index < 0 || $index > $found || ![regexp {index_1\("([-0-9., ]+)"\)} [lindex $lines $index] -> slews]} {
+            utl::error FLW 932 "no transitions for the $type table in $::env(BANK_LIB_SLOW)"
+        }
+        set slews [regexp -all -inline {[-0-9.]+} $slews]
+        if {[llength $slews] != [llength $row]} {
+            utl::error FLW 933 "the $type table in $::env(BANK_LIB_SLOW) has [llength $row] values for [llength $slews] transitions"
+        }
+        set segment 0
+        while {$segment < [llength $slews] - 2 && $slew > [lindex $slews [expr {$segment + 1}]]} {
+            incr segment
+        }
+        lassign [lrange $slews $segment [expr {$segment + 1}]] x0 x1
+        lassign [lrange $row $segment [expr {$segment + 1}]] y0 y1
+        lappend values [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
     }
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
+# Arrival at the banks' clock pins with the banks' own insertion at the
+# mean transition there, and the median arrival at the top's registers
 proc trunk_arrivals {} {
     estimate_parasitics -placement
     set pins {}
+    set slews {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clk_u_bank* [$inst getName]]} {
-            lappend pins [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+            set pin [get_pins [$inst getName]/Y]
+            lappend pins [get_property $pin arrival_max_rise]
+            lappend slews [get_property $pin slew_max_rise]
         }
     }
-    set bank [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [bank_latency]}]
+    set slew [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]
+    set bank [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + [bank_latency $slew]}]
     return [list $bank [median [clock_pin_arrivals clk]]]
 }
 
