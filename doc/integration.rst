@@ -420,10 +420,15 @@ The notes below apply to the views:
   level carry the same parasitics;
 - the delay arcs of the bank's and the slice's Liberty views carry no
   derate. The reading mode derates them like any cell's delays
-  (``-cell_delay``), and the aged view's late delays are 4% longer already,
-  on every cell at the slow and typical corners and on the clock network at
-  the fast corner, so the aged view is read with the OCV derates alone and
-  the fresh view with the aged ones;
+  (``-cell_delay``). One arc serves both the early and the late reading
+  of a clock-to-output path, while flat timing takes each cell's early
+  delay at the kit's smaller input capacitance. The slow and typical
+  views therefore hold the late delays, 1 ps longer, and the fast view
+  the early delays, 1 ps shorter. The aged slow and typical views' late
+  delays are 4% longer already, on every cell, so the aged view is read
+  with the OCV derates alone and the fresh view with the aged ones; aging
+  slows late delays only, so the aged fast view's delay arcs are those of
+  the fresh one;
 - the check arcs of a view hold the level's own data path to each register
   and the level's own clock insertion to it, already derated as the grade
   times them in ``func_aged``. The data path takes the early derate (0.95)
@@ -433,27 +438,51 @@ The notes below apply to the views:
   1.05 for the aged view) brings it to the grade's figure. A view is
   therefore read with ``set_timing_derate -late -cell_check`` at that value
   and ``-early -cell_check 1.0``, as every cell of the kit, and needs no
-  check derate of its own. Each latency carries a guard of 1 ps. Through a
-  view, no input reads more slack than flat timing of the same level in
-  either mode at SS or FF, and in ``func`` the views read up to about
-  0.04 of the insertion less, since their check arcs are aged. That holds
-  for the project's case of a block with a clock tree inside it; on run
-  64's top, the bank's fast view read more hold slack than flat timing at
-  316 of 2,836 bank inputs in ``func_aged``, by up to 12.8 ps at
-  ``u_bank1/scan_in[7]``, with every input meeting hold either way;
+  check derate of its own. Each latency carries a guard of 1 ps;
+- every arc is written at each pair of a transition at the clock pin (0,
+  10, 20, 40, 50 and 80 ps) and one at the other inputs (0, 10, 20, 40,
+  80 and 160 ps), and indexed by them: a check arc by the clock pin's
+  transition (``related_pin_transition``) and its own pin's
+  (``constrained_pin_transition``), a clock-to-output arc and the clock
+  pin's insertion by the clock pin's transition, and any other delay arc
+  by its own input's. A reader interpolates between the points and
+  extrapolates past the last ones;
+- through a view, at transitions from 0 up to the grade's limits (80 ps
+  on data pins, 50 ps at ``clk``), no input reads more slack than flat
+  timing of the same level in ``func`` or ``func_aged`` at SS or FF,
+  setup at an output at SS reads at most about 1 ps more, and hold at an
+  output at FF reads no more. Hold at an output at SS and setup at an
+  output at FF read more, since the arc at those corners holds the other
+  side's delays: on the bank, by up to 26.0 ps (hold at SS) and 21.1 ps
+  (setup at FF in ``func_aged``). The views read up to about 0.04 of the
+  insertion less in ``func``, since their check arcs are aged. These
+  figures are the bank's, timed alone by ``scripts/view_probe.py``
+  (``make check-bank-views``) at seven pairs of transitions on run 65's
+  final database with the views of run 66, whose record lists them; the
+  setup excess at SS is 1.09 ps in ``func`` at 29 outputs whose port
+  wires are long (``snp_req_valid``), whose wire delay the arc takes
+  about 2 ps short. The project's case of one register behind buffer
+  chains (``tests/test_view_checks.py``, eight pairs of transitions)
+  reads no more slack through its view at the input, nor at the output
+  for setup at SS and hold at FF, and up to 12.8 ps more for hold at the
+  output at SS and 11.8 ps more for setup at the output at FF;
 - the top's views contain the bank's own views of the same corner;
 - the SDC files fix the port budgets on the mean arrival of the built tree,
   so they belong to that database alone;
 - the chain description of section 5 is not among the views.
 
 The bank's final database is the second pass of its ECO stage as
-``make bank-eco`` builds it from a clean checkout (run 65), and
-``make bank-abstract`` wrote its LEF and its views of all three corners
-from it. The top's final database is run 64's, routed on run 63's bank.
-``make view-files`` last wrote the 40 views of both levels from run 63's
-and run 64's final databases, and ``scripts/manifest.py`` listed them;
-it has not been run on run 65's bank, and the ``views`` target itself,
-which builds both levels first, was not run.
+``make bank-eco`` builds it from a clean checkout (run 65). From it,
+``make bank-abstract`` wrote the bank's LEF and its views of all three
+corners, and ``make view-files`` the bank's 20 hand-off views, both with
+the arcs indexed by the transitions at the bank's pins (run 66); timed
+alone through the hand-off views, the bank reads the same figures as
+above. The top's last final database (run 64, routed on run 63's bank
+with views written at no transition) is no longer on hand and no later
+top has reached its final database, so the top's hand-off views have not
+been written with this writer, ``scripts/manifest.py``, which lists both
+levels, has not been run on the bank's new views, and the ``views``
+target itself, which builds both levels first, was not run.
 
 9. Sign-off Status and Reported Figures
 =======================================
@@ -481,7 +510,9 @@ hold-buffer share of cell area      2.8%                        2.9%            
 
 The bank's clock layers are M5 and M6 and the top's M6 and M7 (limits).
 The work is accepted when both levels sign off under the aged set-up and
-the clock-layer count is zero at both.
+the clock-layer count is zero at both. The top's figures were timed
+through run 63's bank views, written at no transition on their pins; the
+top has not been timed through the bank's views of run 66 (section 8).
 
 10. Open Items
 ==============
@@ -523,8 +554,10 @@ No. Item                                                     State
                                                              bound but sends none there, and no bound is stated
                                                              beside heads of further queues
 11  pipeline model of consecutive grants                     not run (datasheet section 9.3)
-12  hand-off views                                           written by ``make view-files`` from runs 63 and 64
-                                                             (section 8), not through ``make views``
+12  hand-off views                                           the bank's written by ``make view-files`` with arcs
+                                                             indexed by transitions (run 66); the top's not
+                                                             written with them, since no top database is on
+                                                             hand (section 8); not through ``make views``
 13  IR sources at the top                                    sign-off feeds every M9 strap, not the bumps 40 um
                                                              apart, since no sources are named (section 6.1)
 14  scan chain description                                   written beside the built database, not among the
@@ -532,5 +565,13 @@ No. Item                                                     State
 15  ``make views`` from a clean checkout                     needs ``make bank-abstract`` first (section 8)
 16  top on the bank from a clean checkout                    not built: the top of run 64 stands on run 63's
                                                              bank, and no run has taken the top from a clean
-                                                             checkout to its final database
+                                                             checkout to its final database; run 66 placed it
+                                                             from a clean checkout (setup -160.4 ps with ideal
+                                                             clocks) and started its tree on run 66's views
+17  views against flat timing at the outputs                 one delay arc serves both readings of a clock-to-
+                                                             output path: on the bank, hold at an output at SS
+                                                             reads up to 26.0 ps more slack through the view
+                                                             and setup at an output at FF up to 21.1 ps more;
+                                                             setup at SS up to 1.09 ps more at 29 outputs with
+                                                             long port wires (run 66, section 8)
 === ======================================================== ====================================================

@@ -28,8 +28,11 @@ the current RTL and on run 63's bank (run 64), and the sign-off command's
 checks leave it open on slack, electrical, LVS and drc. The top has not
 been routed on run 65's bank. The whole sign-off run on the final database was
 stopped before its routing, clocks, levels, constraint and record checks
-reported, so it gave no verdict. Each open item is listed with its figure
-and run in `signoff/pending`.
+reported, so it gave no verdict. The bank's views are now written with
+their arcs indexed by the transitions at the bank's pins (run 66); the top
+was placed from a clean checkout and its tree started on them, and it has
+not yet been routed or timed through them. Each open item is listed with
+its figure and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
   branch coverage is 100% at both levels (top 1,409 lines and 493
@@ -69,16 +72,24 @@ and run in `signoff/pending`.
 - Check arcs: the bank's and the slice's views carry their own clock
   insertion and data paths in their check arcs already derated as the
   grade times them in `func_aged`, and are read with the same check
-  derates as every cell (integration notes, section 8).
-  `tests/test_view_checks.py` times a block with a clock tree inside it
-  through its view and flat, and no input reads more slack through the
-  view in `func` or `func_aged` at SS or FF. A view written by
-  `write_timing_model` alone read 36.7 ps more setup slack than flat
-  timing there, and the test catches it. On the routed top (run 64) a probe outside
-  the project's checks found the bank's fast view reading more hold
-  slack than flat timing at 316 of 2,836 bank input pins in `func_aged`,
-  by up to 12.8 ps (`u_bank1/scan_in[7]`), though every input meets hold
-  either way (`signoff/pending`).
+  derates as every cell (integration notes, section 8). Every arc is
+  written at 36 pairs of transitions on the clock pin (0 to 80 ps) and on
+  the other inputs (0 to 160 ps) and indexed by them, so that a view takes
+  the transition that the reader gives each pin. At transitions up to the
+  grade's limits (80 ps on data pins, 50 ps at `clk`), no input reads
+  more slack through a view than flat timing in `func` or `func_aged` at
+  SS or FF, in the project's case (`tests/test_view_checks.py`) and on
+  the bank (`scripts/view_probe.py`, `make check-bank-views`, run 66),
+  where the views written at no transition had read up to 27.0 ps more
+  setup and 13.5 ps more hold slack. At the outputs, one delay arc serves
+  both readings: the slow view holds the late delays and the fast view
+  the early ones, so hold at an output at SS reads up to 26.0 ps more
+  slack through the bank's view and setup at an output at FF up to
+  21.1 ps more, and setup at SS up to 1.09 ps more at 29 outputs with
+  long port wires (`signoff/pending`). The bank's hand-off views are
+  written the same way (run 66). The top has not been timed through these
+  views yet: its last final database (run 64) stood on run 63's views and
+  is no longer on hand.
 - Clock slew: the bank's ECO stage repairs every clock net to the 50 ps
   clock transition less its 10% margin, and the tree report counts every
   tree pin against 50 ps.
@@ -180,10 +191,12 @@ own checks at both levels, and `make views` collects the hand-off views.
 `make signoff` exits non-zero and names the failed steps while a sign-off
 run ends in FAIL or an own check misses; the own checks' misses stand in
 `signoff/pending` too. From a clean checkout the bank reached its final
-database in about four hours at eight threads (run 65). The top has not
-been built in one run from a clean checkout: its route of run 64 started
-from earlier runs' databases (runs 60 and 62). Its detailed route took
-94 minutes on ten threads and 48.9 GB of memory (run 64).
+database in about four hours at eight threads (run 65). The bank's three
+views take about 25 minutes side by side (run 66). The top has not been
+built in one run from a clean checkout: its route of run 64 started from
+earlier runs' databases (runs 60 and 62). From a clean checkout its
+placement took 76 minutes at four threads (run 66), and its detailed
+route took 94 minutes on ten threads and 48.9 GB of memory (run 64).
 Other targets are listed by `make help`. `make model` runs the Murphi
 models and `make model-tests` their rule-removal tests (both outside CI).
 
