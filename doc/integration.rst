@@ -454,7 +454,11 @@ The notes below apply to the views:
   output at FF reads no more. Hold at an output at SS and setup at an
   output at FF read more, since the arc at those corners holds the other
   side's delays: on the bank, by up to 26.0 ps (hold at SS) and 21.1 ps
-  (setup at FF in ``func_aged``). The views read up to about 0.04 of the
+  (setup at FF in ``func_aged``). Past the grade's limits the views
+  extrapolate and can read more at the inputs too: at 240 ps on data pins
+  the bank's inputs read up to 7.4 ps more hold slack in ``func_aged`` at
+  SS, and at 150 ps on data pins and 100 ps at ``clk`` up to 0.16 ps more
+  setup slack. The views read up to about 0.04 of the
   insertion less in ``func``, since their check arcs are aged. These
   figures are the bank's, timed alone by ``scripts/view_probe.py``
   (``make check-bank-views``) at seven pairs of transitions on run 65's

@@ -150,6 +150,13 @@ SS and setup at the outputs at FF, stand in ``signoff/pending``
 (``own:bank_views``). The three corners' views took 25 minutes side by
 side, one session of three threads each, while the top was being placed.
 
+Past the grade's limits the views extrapolate. At 150/50, 240/50, 80/80
+and 150/100 the probe finds no more at the inputs in ``func``, but in
+``func_aged`` 711 inputs read up to 7.40 ps more hold slack at SS
+(``ing_data[276]``, 240/50), 689 up to 3.09 ps more at FF, and 121 up to
+0.16 ps more setup slack at SS (150/100); the outputs read as within the
+limits.
+
 ``make view-files`` then wrote the bank's 20 hand-off views from the same
 database (its own extraction, the aged views among them), and the probe
 through the hand-off slow and fast views gives the same table. The aged

@@ -81,7 +81,9 @@ its figure and run in `signoff/pending`.
   SS or FF, in the project's case (`tests/test_view_checks.py`) and on
   the bank (`scripts/view_probe.py`, `make check-bank-views`, run 66),
   where the views written at no transition had read up to 27.0 ps more
-  setup and 13.5 ps more hold slack. At the outputs, one delay arc serves
+  setup and 13.5 ps more hold slack. Past the limits a view extrapolates,
+  and the bank's inputs read up to 7.4 ps more hold slack at 240 ps on
+  data pins. At the outputs, one delay arc serves
   both readings: the slow view holds the late delays and the fast view
   the early ones, so hold at an output at SS reads up to 26.0 ps more
   slack through the bank's view and setup at an output at FF up to
