@@ -179,5 +179,16 @@ clock insertion from the view's ``min_clock_tree_path`` and
 transition at ``clk``. It now interpolates them at the mean transition at
 the banks' clock pins (212.9 ps at 25 ps on the slow view, 206.8 ps at no
 transition, against 205.8 ps in run 65's view), and the stage was started
-again from the placed database. The top's route, its sign-off on these
-views and its hand-off views written with them have not run in this run.
+again from the placed database. It then ran through in 51 minutes: the
+trunk's balance put the banks' registers at 478.9 ps and the top's
+median at 446.5 ps before its delay buffers, and hold repair found 4,932
+endpoints and stopped at its limit of 5% of the cells in hold buffers
+(7,693 buffers), ending at -81.6 ps and TNS -5,794 ps at
+``u_clock_divider.phase`` (run 62: 7,696 buffers, 5,331 violations left). Global routing (``make top-grt``, eight threads, 41 minutes) followed on
+the tree and ended with no overflow after its extra rounds (2.92 m of
+wire). The stage's report reads setup -526.4 ps and TNS -511,916 ps
+(run 64: -423.0 ps and -529,108 ps), hold -64.5 ps at FF, and hold
+-217.3 ps at SS on a path from ``cfg_clk``'s ``u_config.clear_req[0]``
+into ``clk``'s ``u_counters.clear_prev[0]``. The top's detailed route was
+started on it; its sign-off on these views and its hand-off views
+written with them have not run in this run.

@@ -127,4 +127,6 @@ Run Level    Entries Stage     WNS     TNS        Hold   Overflow DRC    Area   
 65  iwt_bank 64      eco       +20.1   0          +6.0   \-       0      \-           ``65-bank-clean-build.rst``
 65  iwt_bank 64      eco       +24.7   0          +5.2   \-       0      6,513        ``65-bank-clean-build.rst``
 66  iwt_top  64      placement -156.5  -36,191    \-     \-       \-     \-           ``66-views-at-pin-transitions.rst``
+66  iwt_top  64      cts       -678.3  -1,307,951 -81.6  \-       \-     \-           ``66-views-at-pin-transitions.rst``
+66  iwt_top  64      grt       -526.4  -511,916   -64.5  0        \-     \-           ``66-views-at-pin-transitions.rst``
 === ======== ======= ========= ======= ========== ====== ======== ====== ============ ==============================
