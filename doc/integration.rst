@@ -571,8 +571,9 @@ No. Item                                                     State
                                                              bank, and no run has taken the top from a clean
                                                              checkout to its final database; run 66 placed it
                                                              from a clean checkout (setup -156.5 ps with ideal
-                                                             clocks) and built its tree and global route (no
-                                                             overflow, setup -526.4 ps) on run 66's views
+                                                             clocks) and built its tree, global route (no
+                                                             overflow, setup -526.4 ps) and detailed route
+                                                             (22,423 violations) on run 66's views
 17  views against flat timing at the outputs                 one delay arc serves both readings of a clock-to-
                                                              output path: on the bank, hold at an output at SS
                                                              reads up to 26.0 ps more slack through the view

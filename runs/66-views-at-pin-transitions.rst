@@ -189,6 +189,9 @@ the tree and ended with no overflow after its extra rounds (2.92 m of
 wire). The stage's report reads setup -526.4 ps and TNS -511,916 ps
 (run 64: -423.0 ps and -529,108 ps), hold -64.5 ps at FF, and hold
 -217.3 ps at SS on a path from ``cfg_clk``'s ``u_config.clear_req[0]``
-into ``clk``'s ``u_counters.clear_prev[0]``. The top's detailed route was
-started on it; its sign-off on these views and its hand-off views
-written with them have not run in this run.
+into ``clk``'s ``u_counters.clear_prev[0]``. The detailed route
+(``make top-route``, ten threads) took 98 minutes and 48.9 GB at its peak,
+and left 22,423 violations after its first route (73,428) and two repair
+rounds (24,663, 22,423), against 22,044 in run 64. The top's final
+stage, its sign-off on these views and its hand-off views written with
+them have not run to their end in this run.

@@ -30,9 +30,9 @@ been routed on run 65's bank. The whole sign-off run on the final database was
 stopped before its routing, clocks, levels, constraint and record checks
 reported, so it gave no verdict. The bank's views are now written with
 their arcs indexed by the transitions at the bank's pins (run 66); the top
-was placed from a clean checkout and its tree and global route built on
-them (run 66), and it has not yet been routed in detail or signed off
-through them. Each open item is listed with
+was placed from a clean checkout and its tree, global route and detailed
+route (22,423 violations) built on them (run 66), and it has not yet been
+signed off through them. Each open item is listed with
 its figure and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
