@@ -573,7 +573,9 @@ No. Item                                                     State
                                                              from a clean checkout (setup -156.5 ps with ideal
                                                              clocks) and built its tree, global route (no
                                                              overflow, setup -526.4 ps) and detailed route
-                                                             (22,423 violations) on run 66's views
+                                                             (22,423 violations) on run 66's views, to a final
+                                                             database (setup -573.0 ps in the flow's report)
+                                                             that is not yet signed off
 17  views against flat timing at the outputs                 one delay arc serves both readings of a clock-to-
                                                              output path: on the bank, hold at an output at SS
                                                              reads up to 26.0 ps more slack through the view

@@ -192,6 +192,10 @@ wire). The stage's report reads setup -526.4 ps and TNS -511,916 ps
 into ``clk``'s ``u_counters.clear_prev[0]``. The detailed route
 (``make top-route``, ten threads) took 98 minutes and 48.9 GB at its peak,
 and left 22,423 violations after its first route (73,428) and two repair
-rounds (24,663, 22,423), against 22,044 in run 64. The top's final
-stage, its sign-off on these views and its hand-off views written with
-them have not run to their end in this run.
+rounds (24,663, 22,423), against 22,044 in run 64. The final stage
+(``make top-final``, 25 minutes) wrote the final database, netlist and
+SPEF; its report reads setup -573.0 ps and TNS -669,125 ps at SS
+(run 64: -458.9 ps), hold -73.8 ps at FF and -216.9 ps at SS, and a
+static drop of 1.05% in its own analysis. The sign-off command, the own
+checks and the top's hand-off views on this database, and its picture,
+have not run in this run.

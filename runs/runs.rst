@@ -130,4 +130,5 @@ Run Level    Entries Stage     WNS     TNS        Hold   Overflow DRC    Area   
 66  iwt_top  64      cts       -678.3  -1,307,951 -81.6  \-       \-     \-           ``66-views-at-pin-transitions.rst``
 66  iwt_top  64      grt       -526.4  -511,916   -64.5  0        \-     \-           ``66-views-at-pin-transitions.rst``
 66  iwt_top  64      route     \-      \-         \-     \-       22,423 \-           ``66-views-at-pin-transitions.rst``
+66  iwt_top  64      final     -573.0  -669,125   -73.8  \-       22,423 \-           ``66-views-at-pin-transitions.rst``
 === ======== ======= ========= ======= ========== ====== ======== ====== ============ ==============================

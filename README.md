@@ -31,8 +31,9 @@ stopped before its routing, clocks, levels, constraint and record checks
 reported, so it gave no verdict. The bank's views are now written with
 their arcs indexed by the transitions at the bank's pins (run 66); the top
 was placed from a clean checkout and its tree, global route and detailed
-route (22,423 violations) built on them (run 66), and it has not yet been
-signed off through them. Each open item is listed with
+route (22,423 violations) built on them to a final database (run 66,
+setup -573.0 ps in the flow's own report), which the sign-off command
+has not yet been run on. Each open item is listed with
 its figure and run in `signoff/pending`.
 
 - RTL: the commit of this README. The bench passes 15 of 15 runs, line and
